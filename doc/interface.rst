@@ -450,6 +450,9 @@ Table  Name             Words  Word content
 4      HISTOGRAM        256    word s: 31:0 count of class 0, 63:32 of class 1
 =====  ===============  =====  =============================================
 
+In the ENCODE and HISTOGRAM tables the word of an AC symbol is the symbol
+itself, and the word of DC size s is 16 s + 15, which no AC symbol uses.
+
 Decode tables t are 0 DC 0, 1 DC 1, 2 AC 0 and 3 AC 1. For length l the limit
 is (maxcode(l) + 1) shifted left by 16 - l, the exclusive upper bound of
 left-aligned 16-bit codes of length l or less. A length with no code has the

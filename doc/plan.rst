@@ -2,11 +2,181 @@
 .. plan.rst : specification, floorplan and clocking of fitzroy
 .. ==========================================================================
 
-=============================
+=======================
 Fitzroy-JTX design plan
-=============================
+=======================
 
-.. The sections before 5 are completed from the architecture plan.
+1 Design
+========
+
+Fitzroy-JTX rotates, flips and requantizes baseline JPEG in the coefficient
+domain. It is closed on ASAP7 at 800 MHz (1.25 ns) at the SS corner (0.63 V,
+100 C) with 5% OCV, and hold is also met at FF. The block has two levels. The
+lane is a hardened partition placed four times. The top, ``fitzroy``, holds the
+four lanes, ten SRAM macros and the shared logic. The ports, registers and
+stream formats are given in the interface description, which is the
+functional specification. This plan gives the structure, the sizes and the
+budgets that follow from it.
+
+A job runs in two passes. In pass 1 the parser steers lane-tagged chunks of
+the four current restart intervals to the lanes. Each lane decodes,
+requantizes and transforms every block, writes it through the crossbar into
+the tile banks and counts its symbols. The tile reader sends the blocks out on
+the coefficient stream. The table builder then merges the four lanes'
+histograms, builds the four Huffman tables and sends the DHT packet. In pass 2
+the blocks come back in output order. The coefficient dealer writes each
+output restart interval into the tile-bank quarter of its lane, the lanes
+encode, and the output assembler joins the intervals with restart markers.
+
+2 Units and rates
+=================
+
+2.1 Lane
+--------
+
+The lane units are listed below in data-flow order.
+
+=========================  ================================  ==================  ==========================
+Unit                       Function                          Memory              Rate
+=========================  ================================  ==================  ==========================
+input FIFO                 interval bytes from the parser    64x64 register file 4 bytes per cycle in
+front end                  unstuffing, marker, 64-bit window                     ahead of the decoder
+Huffman decoder            2 DC and 2 AC tables              128x64 SRAM         1 symbol per 3 cycles
+requantizer, transform     12x14 multiply, transpose, sign   64x28 SRAM          1 coefficient per cycle
+block buffers              ``BLOCK_BUFFERS`` x 64 x 16 bits  flops
+symbolizer                 run/size symbols, histograms      256x64 SRAM         1 count per 2 cycles (pass 1)
+encoder and packer         code lookup, packing, stuffing    256x64 SRAM         1 symbol per cycle (pass 2)
+output FIFO                interval bytes to the assembler   64x64 register file 4 bytes per cycle out
+=========================  ================================  ==================  ==========================
+
+The decoder loop takes three cycles and every symbol goes round it once.
+Cycle 1 aligns the 64-bit window by the bits consumed. Cycle 2 compares the
+leading 16 bits with the 16 limits of the selected table, held in flops, and
+forms the decode-table address. Cycle 3 reads the symbol and adds the code
+length and the magnitude size into the bit pointer. Each stage ends in a flop,
+so the SRAM read has the whole third cycle after its access time.
+
+2.2 Pass-1 rate
+---------------
+
+The pass-1 rate is derived for 16 symbols per block. Decoding takes 3 x 16 =
+48 cycles per block. The histogram macro has one port, so a count is a read
+and a write, and a block's 16 counts take 32 cycles. The symbolizer therefore
+works from its own copy of the bitmap and of the 4-bit size of each
+coefficient, taken as soon as the block is finished, and a block buffer is
+free again 8 cycles after its last write, once its 8 rows have gone to the
+crossbar. With one buffer the next block's first write comes about 6 cycles
+into its decode, so the lane stalls for at most 8 cycles a block, which is
+the 56-cycle limit. With two or three buffers it does not stall. The four
+lanes then produce a block every 12 to 14 cycles, and the coefficient stream
+needs 5 beats a block, so it keeps up.
+
+2.3 Pass-2 rate
+---------------
+
+Pass 2 is bounded by the coefficient input stream at one block per 5 cycles.
+A lane encodes one symbol per cycle while it has a block, about 17 cycles a
+block, so four lanes keep up. The dealer writes in output order, so the lane
+that the assembler waits for always has its whole interval in its quarter,
+and pass 2 cannot deadlock. An output interval of at most 32 blocks fits a
+quarter and, at up to 16 bytes a block, the lane's 512-byte output FIFO.
+
+2.4 Top
+-------
+
+The top units are listed below.
+
+=================  =========================================================  ===============
+Unit               Function                                                   Memory
+=================  =========================================================  ===============
+parser             steers chunks to the lanes, checks each interval's marker
+crossbar           four lane ports to eight tile banks by slot rotation       8 x 256x128
+tile reader        sends closed quarters in rotated MCU order                 256x64 bitmaps
+coefficient dealer writes output intervals into the lanes' quarters
+table builder      merges histograms, builds four tables, DHT packet          256x64 scratch
+output assembler   DHT packet, lane intervals with RST markers, EOI
+registers          AXI4-Lite slave, table access, interrupt (``clk_cfg``)
+=================  =========================================================  ===============
+
+Each tile bank holds one row of 8 coefficients for each of 256 block slots,
+so bank b holds row b of every block. Each lane owns a quarter of each of the
+two tiles, 32 slots each. In cycle t lane j uses bank (t + j) mod 8 and the
+reader or the dealer uses bank (t + 4) mod 8, so a block is written or read in
+8 cycles with no conflict and without arbitration.
+
+A lane closes a quarter after its last whole MCU, 30 slots for MCUs of 6 or 3
+blocks and 32 for MCUs of 4 or 1, at the end of an interval or at the end of
+its work. The reader takes quarters in the order in which they closed, so a
+lane waits only for the reader and never for another lane.
+
+2.5 Table build time
+--------------------
+
+The table builder has 16,000 cycles for the four tables. The plan per table
+is a scan of the merged histogram, a radix sort by count with the scratch and
+the bitmap bank as its two buffers, in-place code lengths, length limiting
+and canonical codes, then the encode-table writes to all four lanes at once.
+The estimate is 1,000 cycles of reader tail, 4,600 cycles for an AC table and
+600 for a DC table, about 11,400 in all.
+
+3 Memories
+==========
+
+The 34 macros are the kit's fake SRAMs, each behind a wrapper. The project
+writes the simulation models that the kit lacks or that do not match its
+views. The kit's timing views are typical only, so timing derates them by
+10%, and every figure that rests on them is an estimate.
+
+==================  =================  ===============  ========  =====  ==========
+Memory              Macro              Size (um)        Per lane  Top    Power each
+==================  =================  ===============  ========  =====  ==========
+input, output FIFO  fakeregfile_64x64  8.36 x 28.0     2                 1 mW
+decode table        fakeram7_128x64    16.72 x 21.6    1                 2 mW
+ratios              fakeram7_64x28     14.63 x 6.0     1                 1 mW
+encode, histogram   fakeram_256x64     16.72 x 42.0    2                 2 mW
+tile banks          fakeram_256x128    16.72 x 84.0              8      3 mW
+bitmaps, scratch    fakeram_256x64     16.72 x 42.0              2      2 mW
+==================  =================  ===============  ========  =====  ==========
+
+The lane's macros take 2,321 um2 and the top's 12,640 um2.
+
+4 Clocks, resets and modes
+==========================
+
+The clocks are listed below for both modes.
+
+=========  ============  ==========  ===============================================
+Clock      Function      Shift       Domain
+=========  ============  ==========  ===============================================
+clk_core   1.25 ns       10 ns       lanes, datapath, macros
+clk_cfg    2.5 ns        10 ns       AXI4-Lite, registers, interrupt
+=========  ============  ==========  ===============================================
+
+``clk_cfg`` is divided outside the block from the source of ``clk_core``, with
+rising edges aligned. Paths between the two clocks are timed as synchronous
+paths at 1.25 ns, with no synchronizer, and the sign-off configuration lists
+the clocks as related. A command from ``clk_cfg`` is seen by two ``clk_core``
+edges, so the core turns it into a single-cycle pulse, and core events reach
+``clk_cfg`` as levels.
+
+The modes are ``func`` and ``shift``. In ``shift`` the case analysis sets
+``test_mode`` and ``scan_en`` to 1. Setup uncertainty is 40 ps and hold
+uncertainty 10 ps in both modes.
+
+Each domain has its own reset, taken through a two-stage synchronizer on its
+own clock. Assertion and release both pass the synchronizer, so the logic of a
+domain changes state only on its clock edges and a running neighbour never
+sees a ready or a response fall between edges. Every flop uses synchronous
+reset, because ASAP7's scan flops have no asynchronous reset. In ``test_mode``
+the synchronizers are bypassed. What each reset alone does is given in the
+interface description, section 7. A reset of either domain ends a running
+pass, and the streams stay idle until software starts a new one.
+
+Full scan uses chains of at most 300 flops, each within one clock domain, so
+no lockup latch is needed. The lane has 32 chains and the top's own logic 24.
+Clock gates are placed in the RTL through one wrapper around the kit's ICG
+cell, with its test enable driven by ``scan_en`` or ``test_mode``.
+
 
 5 Partition interface
 =====================
@@ -238,3 +408,109 @@ The top passes ``tbl_*`` through pipeline registers of fixed depth in both
 directions, so the builder sees read data a fixed number of cycles after its
 read. That depth is a parameter ``TABLE_LATENCY`` of the builder, set by the
 top.
+
+7 Floorplan
+===========
+
+7.1 Sizes
+---------
+
+The first floorplan is sized from an estimate of 0.14 um2 a cell and is
+recomputed from the first synthesis. A lane holds 25,000 cells, or 3,500 um2,
+and 2,321 um2 of macros, so at the starting utilization of 54% its core is
+about 10,800 um2, or 140 x 77 um. The top's own cells take about 2,500 um2 and
+its macros 12,640 um2.
+
+7.2 Outline
+-----------
+
+The outline is an L in a bounding box of 312 x 344 um. The notch at the
+northeast corner, 140 x 166 um or 22% of the box, holds the PCIe DMA engine.
+The regions are listed below, in um from the southwest corner.
+
+==============  ==========  ==========  ===============================================
+Region          x           y           Contents
+==============  ==========  ==========  ===============================================
+hub             0 to 172    0 to 178    tile banks, bitmap bank, scratch, crossbar,
+                                        table builder, registers
+lane 1          0 to 140    178 to 255  placed R0, interface pins on its east edge
+lane 0          0 to 140    267 to 344  placed R0, interface pins on its east edge
+west spine      140 to 172  178 to 344  lanes 0 and 1 to the hub, along the notch
+lane 2          172 to 312  0 to 77     placed MY, interface pins facing the hub
+lane 3          172 to 312  89 to 166   placed MY, interface pins facing the hub
+south spine     172 to 312  166 to 178  compressed input, along the notch
+==============  ==========  ==========  ===============================================
+
+Channels between lanes are 12 um. The west spine borders the notch and no
+other partition. It is 32 um wide because lanes 0 and 1 bring about 1,200
+signals through it, and its M3, M5 and M7 tracks give about 2,050 at full use.
+It also holds the repeaters and the pipeline registers of those paths. The
+tile banks stand in two rows of four, in facing pairs whose pins share a
+channel, with their pins toward the crossbar. The parser and the output
+assembler sit in the hub's northeast corner, next to both compressed-stream
+pin groups and both lane pairs.
+
+7.3 Pins
+--------
+
+The coefficient streams are on the west edge of the hub. AXI4-Lite, the
+interrupt, the clocks, the resets and the top's own test ports are on the
+south edge of the hub. The compressed input is on the notch's south edge next
+to the inner corner, and the compressed output on the notch's west edge next
+to the inner corner. Each lane has its scan pins on its outer edge, so they
+meet the top's scan ports on the die's west edge for lanes 0 and 1 and on its
+east edge for lanes 2 and 3, and stay out of the spine.
+
+Macros keep R0 or MY and face their pins toward the logic that uses them.
+Inside a lane the macros stand along its west and long edges in data-flow
+order, with the interface pins on its east edge and the scan pins on its west
+edge.
+
+7.4 Power
+---------
+
+The lanes route signals on M1 to M6 and bring VDD and VSS out as M6 straps.
+The top routes signals on M1 to M7 and uses M8 and M9 for power only. Its grid
+reaches the lanes' M6 straps through M7. The top's IR-drop run is fed from a
+bump array of 50 um pitch for each supply, each bump modelled by feed points
+on the M9 straps under a 16 um pad.
+
+The static drop limit of 3% is shared between the levels, because their drops
+add: 1.0% in the lane and 2.0% at the top. Macro power is 3 mW for each
+256x128, 2 mW for each 256x64 or 128x64 and 1 mW for each smaller macro.
+
+7.5 Clock
+---------
+
+The clock enters on the south edge of the hub. The top tree drives the four
+lane clock pins, the top flops and the ten top macros, balanced to the
+insertion delay that the lane views give.
+
+8 Budgets
+=========
+
+The budgets are listed below. Those marked own are measured by the project's
+scripts, not by the sign-off command.
+
+==============================================  ============  ============
+Item                                            Lane          Top
+==============================================  ============  ============
+planned cells                                   25,000        18,000
+cell ceiling of the specification               50,000        36,000
+starting utilization (own)                      54%           from outline
+channels between partitions (own)                             12 um
+SLVT share of cells (own)                       32% at most   32% at most
+static IR drop on VDD and on VSS                1.0%          2.0%
+signal layers                                   M1 to M6      M1 to M7
+placed WNS at SS, trial netlist                 -62 ps        -62 ps
+==============================================  ============  ============
+
+Port budgets at the top are external delays from the mean clock arrival at the
+port registers: 450 ps for the compressed streams, 600 ps for the coefficient
+streams and 1,250 ps of the 2.5 ns period for AXI4-Lite and the interrupt,
+with minimum delays of 0. Every port is driven by BUFx4_ASAP7_75t_L and loaded
+with 10 fF. The parasitic correlation (own) compares global-route net delay
+with extracted delay on nets over 20 um, with the mean within 5% and 95% of
+nets within 15%, at both levels. Each flow stage has a setup margin written
+with its reason, and the post-CTS WNS less its margin must lie within 30 ps
+of the extracted post-route WNS.

@@ -1,0 +1,130 @@
+.. ==========================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ==========================================================================
+
+====================
+Fitzroy-JTX review
+====================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. A second set of cases came from
+a later reading of the plan and the requirements. Each finding that held is
+listed below with its failing case, its severity, the fix now in the
+specification, and the bench run or flow run that covers it. Bench runs are
+named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Whole-tile hand-off: with 384-block intervals lane 0 fills both of its
+       quarters while the other lanes have nothing, the tile never completes
+       and the job hangs. A scan without markers and 4n+1 interval counts
+       hang the same way.
+     - serious
+     - The reader takes each quarter when it closes, in close order, and
+       reopens it once read. Quarters close at the last whole MCU, the
+       interval end or the end of the lane's work.
+     - ``workload`` (66-block intervals), ``no_restart``, ``intervals``
+   * - DR-2
+     - One sequential input stream: at 96-block intervals a lane gets a new
+       interval every 12,288 cycles, 128 cycles a block against 56.
+     - serious
+     - ``bits_in_tdest`` carries the lane of each chunk of at most 256 bytes.
+       The parser checks each interval's closing marker.
+     - ``workload`` (FIGURE pass1_block_cycles), ``errors`` (chunk of
+       interval 1 sent to lane 2)
+   * - DR-3
+     - A single-port histogram needs 32 cycles a block, and with one block
+       buffer a block takes 59 to 75 cycles.
+     - serious
+     - The symbolizer counts from its own copy of the bitmap and sizes, so a
+       buffer is free 8 cycles after its last write.
+     - ``workload`` (FIGURE pass1_block_cycles); the project's own run at
+       ``BLOCK_BUFFERS`` 1 and 3
+   * - DR-4
+     - A table with one symbol gets a code length of 0, and the all-ones code
+       can be assigned to a real symbol.
+     - serious
+     - The Annex K.2 pseudo-symbol joins every table before the code lengths
+       and its code is removed after limiting.
+     - ``tables`` (one symbol, two symbols, 16-bit limit)
+   * - DR-5
+     - A 12 um west spine carries about 770 tracks of signals at full use,
+       fewer than lanes 0 and 1 need.
+     - serious
+     - The spine borders the notch and is 32 um wide. Lane scan pins face
+       the die edge.
+     - Global-route overflow and congestion map of the top's first placement
+   * - DR-6
+     - A beat offered at the edge where reset is asserted is counted as taken
+       by the source and lost by the block.
+     - serious
+     - Every ready and valid is gated by the domain's synchronized reset, and
+       a reset ends the pass (see R-2 and R-5).
+     - ``reset_core``, ``reset_cfg``
+   * - DR-7
+     - Pass 2 from one ordered stream runs one lane at a time, or deadlocks
+       when interleaved.
+     - serious
+     - The dealer writes each output interval into its lane's quarter in
+       output order. Output intervals hold at most 32 blocks.
+     - ``pass2`` (short and long intervals with backpressure)
+   * - DR-8
+     - 32-bit counts wrap at 2^32 and the merge overflows.
+     - minor
+     - Counts saturate at 2^32 - 1 in the lanes and in the merge.
+     - ``tables`` (counts near 2^32 loaded into every lane)
+   * - DR-9
+     - A 6-block MCU is split between two quarters.
+     - minor
+     - A quarter closes after its last whole MCU (30 slots).
+     - ``workload`` (4:2:0, checked block for block)
+   * - DR-10
+     - The table sort overwrites bitmaps that the reader has not sent yet.
+     - minor
+     - The sort starts once the reader is idle.
+     - ``workload`` (FIGURE table_build_cycles, coefficient output checked)
+   * - R-1
+     - DC quantizer 16 requantized to 1 turns a white and a black block into
+       DC values of +1024 and -1024, a difference of size 12, which has no
+       baseline code. An AC value of 64 becomes size 11.
+     - serious
+     - Rounding, the Q4.10 ratio format and saturation of DC to -1024..1023
+       and AC to -1023..1023 are specified.
+     - ``saturate``
+   * - R-2
+     - An asynchronously asserted reset pulls a ready low between clock
+       edges, inside the setup window of a neighbour that is not in reset.
+     - serious
+     - Assertion passes the two-stage synchronizer as well as release.
+     - ``reset_core``, ``reset_cfg``; the crossings check of sign-off
+   * - R-3
+     - A lane whose data is dense fills its FIFO, its next chunk holds
+       ``bits_in_tready`` low and starves the other lanes (96 cycles a block).
+     - serious
+     - ``bits_in_space`` tells the DMA engine which lanes can take a whole
+       chunk.
+     - ``backpressure`` (chunks started only on ``bits_in_space``)
+   * - R-4
+     - A greyscale scan leaves AC table 1 with only the pseudo-symbol, its
+       code length is 0 and the pseudo-symbol removal finds no length.
+     - serious
+     - An AC table with no counted symbol gets a count of 1 for EOB.
+     - ``tables`` (greyscale job)
+   * - R-5
+     - After a core reset in mid-scan the rest of the old stream is taken as
+       the start of a new interval.
+     - serious
+     - Either reset alone ends the pass and sets ``STATUS.ABORTED``. The
+       streams stay idle until software starts a new pass.
+     - ``reset_core``, ``reset_cfg``

@@ -1,0 +1,196 @@
+# ==========================================================================
+# Makefile : synthesis, placement and checks of Fitzroy-JTX
+# ==========================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD            ?= build
+export BUILD_DIR := $(BUILD)
+
+include tools/tools.mk
+include model/model.mk
+
+.DEFAULT_GOAL := place-fitzroy
+
+# --------------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------------
+
+WRAPPERS    := $(wildcard rtl/mem_*.sv) rtl/clock_gate.sv rtl/reset_sync.sv
+LANE_RTL    ?= $(wildcard rtl/lane*.sv) $(WRAPPERS)
+FITZROY_RTL ?= $(wildcard rtl/*.sv)
+
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+LIB_TCL     := flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl
+TECH        := $(BUILD)/tech/tech.tcl
+LANE_VIEWS  := $(BUILD)/lane/views/lane_SS.lib
+
+# --------------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------------
+
+# A stage waits on a stamp that holds the hash of its inputs and of the
+# tools' versions, and on nothing else. The stamp's own rule brings the
+# earlier stages up to date first, and the stamp is rewritten only when the
+# hash changes, so a stage is redone when its inputs' content changes, not
+# their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ $(TOOL_VERSIONS); sha256sum $(1); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# --------------------------------------------------------------------------
+# Technology set-up
+# --------------------------------------------------------------------------
+
+$(BUILD)/tech/inputs.sha: FORCE
+	$(call stamp,flow/tech.tcl $(FLOW_HOME)/platforms/asap7/config.mk $(FLOW_HOME)/platforms/asap7/setRC.tcl)
+
+$(TECH): $(BUILD)/tech/inputs.sha
+	tclsh flow/tech.tcl $@
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+$(BUILD)/%/synth/inputs.sha: $(TECH) FORCE
+	$(call stamp,tools/synth.tcl constraints/$*_func.sdc $(SIGNOFF_SDC) $(TECH) $(if $(filter lane,$*),$(LANE_RTL),$(FITZROY_RTL)))
+
+$(BUILD)/lane/synth/lane.v: $(BUILD)/lane/synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(call synthesize,lane,constraints/lane_func.sdc,$(@D),$(LANE_RTL))
+
+$(BUILD)/fitzroy/synth/fitzroy.v: $(BUILD)/fitzroy/synth/inputs.sha
+	rm -rf $(@D)/stages
+	$(call synthesize,fitzroy,constraints/fitzroy_func.sdc,$(@D),$(FITZROY_RTL))
+
+# --------------------------------------------------------------------------
+# Lane layout
+# --------------------------------------------------------------------------
+
+$(BUILD)/lane/floorplan/inputs.sha: $(BUILD)/lane/synth/lane.v FORCE
+	$(call stamp,flow/lane/floorplan.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(BUILD)/lane/synth/lane.v)
+
+$(BUILD)/lane/floorplan/lane.odb: $(BUILD)/lane/floorplan/inputs.sha
+	$(call layout,flow/lane/floorplan.tcl,$(@D)/floorplan.log)
+
+$(BUILD)/lane/pdn/inputs.sha: $(BUILD)/lane/floorplan/lane.odb FORCE
+	$(call stamp,flow/lane/pdn.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(BUILD)/lane/floorplan/lane.odb)
+
+$(BUILD)/lane/pdn/lane.odb: $(BUILD)/lane/pdn/inputs.sha
+	$(call layout,flow/lane/pdn.tcl,$(@D)/pdn.log)
+
+$(BUILD)/lane/place/inputs.sha: $(BUILD)/lane/pdn/lane.odb FORCE
+	$(call stamp,flow/lane/place.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(BUILD)/lane/pdn/lane.odb)
+
+$(BUILD)/lane/place/lane.odb: $(BUILD)/lane/place/inputs.sha
+	$(call layout,flow/lane/place.tcl,$(@D)/place.log)
+
+# The timing views leave out the driving cell, which would else count into
+# every arc of the model.
+$(BUILD)/lane/views/inputs.sha: $(BUILD)/lane/place/lane.odb FORCE
+	$(call stamp,flow/lane/views.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(BUILD)/lane/place/lane.odb)
+
+$(BUILD)/lane/views/lane_SS.lib: $(BUILD)/lane/views/inputs.sha
+	grep -v set_driving_cell constraints/lane_func.sdc > $(@D)/lane_views.sdc
+	for corner in SS TT FF; do \
+	    CORNER=$$corner $(call layout,flow/lane/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
+	done
+
+# --------------------------------------------------------------------------
+# Top layout
+# --------------------------------------------------------------------------
+
+$(BUILD)/fitzroy/floorplan/inputs.sha: $(BUILD)/fitzroy/synth/fitzroy.v $(LANE_VIEWS) FORCE
+	$(call stamp,flow/fitzroy/floorplan.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/synth/fitzroy.v $(LANE_VIEWS) $(BUILD)/lane/views/lane.lef)
+
+$(BUILD)/fitzroy/floorplan/fitzroy.odb: $(BUILD)/fitzroy/floorplan/inputs.sha
+	$(call layout,flow/fitzroy/floorplan.tcl,$(@D)/floorplan.log)
+
+$(BUILD)/fitzroy/pdn/inputs.sha: $(BUILD)/fitzroy/floorplan/fitzroy.odb FORCE
+	$(call stamp,flow/fitzroy/pdn.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/floorplan/fitzroy.odb)
+
+$(BUILD)/fitzroy/pdn/fitzroy.odb: $(BUILD)/fitzroy/pdn/inputs.sha
+	$(call layout,flow/fitzroy/pdn.tcl,$(@D)/pdn.log)
+
+$(BUILD)/fitzroy/place/inputs.sha: $(BUILD)/fitzroy/pdn/fitzroy.odb FORCE
+	$(call stamp,flow/fitzroy/place.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/pdn/fitzroy.odb)
+
+$(BUILD)/fitzroy/place/fitzroy.odb: $(BUILD)/fitzroy/place/inputs.sha
+	$(call layout,flow/fitzroy/place.tcl,$(@D)/place.log)
+
+# --------------------------------------------------------------------------
+# Pictures
+# --------------------------------------------------------------------------
+
+$(BUILD)/lane/place/picture.sha: $(BUILD)/lane/place/lane.odb FORCE
+	$(call stamp,flow/picture.tcl $(TECH) $(BUILD)/lane/place/lane.def)
+
+$(BUILD)/fitzroy/place/picture.sha: $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_VIEWS) FORCE
+	$(call stamp,flow/picture.tcl $(TECH) $(BUILD)/fitzroy/place/fitzroy.def $(BUILD)/lane/views/lane.lef)
+
+$(BUILD)/lane/place/lane.png: $(BUILD)/lane/place/picture.sha
+	QT_QPA_PLATFORM=offscreen DEF=$(@D)/lane.def PNG=$@ BLOCK_LEFS= \
+	    openroad -gui -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+
+$(BUILD)/fitzroy/place/fitzroy.png: $(BUILD)/fitzroy/place/picture.sha
+	QT_QPA_PLATFORM=offscreen DEF=$(@D)/fitzroy.def PNG=$@ BLOCK_LEFS=$(BUILD)/lane/views/lane.lef \
+	    openroad -gui -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+$(BUILD)/lane/place/checks.sha: $(BUILD)/lane/place/lane.odb FORCE
+	$(call stamp,flow/check.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(BUILD)/lane/place/lane.odb)
+
+$(BUILD)/fitzroy/place/checks.sha: $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_VIEWS) FORCE
+	$(call stamp,flow/check.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_VIEWS))
+
+# The report stays when a check fails. The pass mark is made only when all
+# of them pass.
+$(BUILD)/lane/place/checks.pass: $(BUILD)/lane/place/checks.sha
+	rm -f $@
+	LEVEL=lane $(call layout,flow/check.tcl,$(@D)/check.log) || { cat $(@D)/checks.rpt; exit 1; }
+	cat $(@D)/checks.rpt > $@
+
+$(BUILD)/fitzroy/place/checks.pass: $(BUILD)/fitzroy/place/checks.sha
+	rm -f $@
+	LEVEL=fitzroy $(call layout,flow/check.tcl,$(@D)/check.log) || { cat $(@D)/checks.rpt; exit 1; }
+	cat $(@D)/checks.rpt > $@
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+.PHONY: synth-lane synth-fitzroy place-lane place-fitzroy ci-flow eqcheck-lane early
+
+synth-lane: $(BUILD)/lane/synth/lane.v
+	@grep -h 'FLOW-040' $(BUILD)/lane/synth/synth.log
+
+synth-fitzroy: $(BUILD)/fitzroy/synth/fitzroy.v
+	@grep -h 'FLOW-040' $(BUILD)/fitzroy/synth/synth.log
+
+place-lane: $(BUILD)/lane/place/lane.odb $(BUILD)/lane/views/lane_SS.lib $(BUILD)/lane/place/lane.png
+	@cat $(BUILD)/lane/place/summary.rpt
+
+place-fitzroy: $(BUILD)/fitzroy/place/fitzroy.odb $(BUILD)/fitzroy/place/fitzroy.png
+	@cat $(BUILD)/fitzroy/place/summary.rpt
+
+# The lane through global placement, held to its constraints, macros and
+# supplies.
+ci-flow: $(BUILD)/lane/place/checks.pass
+	@cat $<
+
+eqcheck-lane: $(BUILD)/lane/place/lane.odb
+	$(call equivalence,lane,$(BUILD)/lane/place/lane.v,$(BUILD)/lane/synth/stages,$(LANE_RTL),$$(realpath $(BUILD))/lane/equivalence)
+
+early: $(BUILD)/lane/place/lane.odb $(BUILD)/fitzroy/place/fitzroy.odb
+	signoff run signoff/lane.toml --early $(BUILD)/lane/place/lane.def
+	signoff run signoff/fitzroy.toml --early $(BUILD)/fitzroy/place/fitzroy.def

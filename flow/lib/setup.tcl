@@ -1,0 +1,89 @@
+# ==========================================================================
+# setup.tcl : views, wires and cell lists for every layout step
+# ==========================================================================
+
+set build $::env(BUILD_DIR)
+source $build/tech/tech.tcl
+set_thread_count 8
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+proc read_lefs {{block_lefs {}}} {
+    global tech
+    read_lef $tech(tech_lef)
+    foreach lef [concat $tech(cell_lefs) $tech(macro_lefs) $block_lefs] {
+        read_lef $lef
+    }
+}
+
+# Cells first, since the first library sets the units (ps, fF).
+proc read_libs {corner {block_libs {}}} {
+    global tech
+    foreach lib [concat $tech(cells,$corner) $tech(macro_libs) $block_libs] {
+        read_liberty $lib
+    }
+}
+
+# --------------------------------------------------------------------------
+# Wires, layers and cells of a level
+# --------------------------------------------------------------------------
+
+proc set_wires {level} {
+    global tech
+    foreach {layer values} $tech(layer_rc) {
+        lassign $values resistance capacitance
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach {via resistance} $tech(via_rc) {
+        set_layer_rc -via $via -resistance $resistance
+    }
+    lassign $tech(wire_signal) resistance capacitance
+    set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+    set_wire_rc -clock -layer $tech(wire_clock_layer)
+
+    set layers $tech(layers,$level)
+    set_routing_layers -signal [dict get $layers signal] -clock [dict get $layers clock]
+    set_dont_use $tech(dont_use)
+}
+
+# --------------------------------------------------------------------------
+# A saved stage, opened for the next one
+# --------------------------------------------------------------------------
+
+proc open_stage {level stage {block_libs {}}} {
+    global build
+    read_db $build/$level/$stage/$level.odb
+    read_libs SS $block_libs
+    read_sdc constraints/${level}_func.sdc
+    set_wires $level
+}
+
+proc save_stage {level stage} {
+    global build
+    set folder $build/$level/$stage
+    file mkdir $folder
+    write_db $folder/$level.odb
+    write_def $folder/$level.def
+}
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+# Whether a point (in database units) lies inside the die, which may be an
+# L-shaped polygon.
+proc inside_die {x y} {
+    set corners [[[ord::get_db_block] getDieAreaPolygon] getPoints]
+    set in 0
+    set count [llength $corners]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $corners $i] x1 y1
+        lassign [lindex $corners [expr {($i + 1) % $count}]] x2 y2
+        if {($y1 > $y) != ($y2 > $y) && $x < $x1 + ($y - $y1) * ($x2 - $x1) / double($y2 - $y1)} {
+            set in [expr {!$in}]
+        }
+    }
+    return $in
+}

@@ -1,0 +1,244 @@
+# ==========================================================================
+# tech.tcl : ASAP7 technology set-up built from the installed kit
+# ==========================================================================
+
+set output   [lindex $argv 0]
+set platform $env(FLOW_HOME)/platforms/asap7
+set libdir   $platform/lib/NLDM
+
+# --------------------------------------------------------------------------
+# Threshold flavours and corners
+# --------------------------------------------------------------------------
+
+# LVT and RVT only, so the SLVT share of cells is zero at both levels.
+set flavours {L R}
+set corners  {SS TT FF}
+set families {INVBUF SIMPLE AO OA SEQ}
+
+# Macros of this design, with typical views only
+set macros {
+    fakeregfile_64x64
+    fakeram7_128x64
+    fakeram7_64x28
+    fakeram_256x64
+    fakeram_256x128
+}
+
+proc cell_library {family flavour corner} {
+    global libdir
+    set vt [dict get {L LVT R RVT SL SLVT} $flavour]
+    set found [glob -nocomplain $libdir/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]
+    if {[llength $found] == 0} {
+        error "no $family $vt $corner library in $libdir"
+    }
+    # The kit ships a second, newer SIMPLE RVT FF file. The original date
+    # matches the other views.
+    return [lindex [lsort $found] 0]
+}
+
+proc cell_names {file} {
+    set channel [open $file rb]
+    set text [read $channel]
+    close $channel
+    if {[string match *.gz $file]} {
+        set text [zlib gunzip $text]
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline {\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text] {
+        lappend names $name
+    }
+    return $names
+}
+
+# Drive strength from the kit's suffix (x4 is 4, x1p5 is 1.5, xp33 is 0.33)
+proc drive_of {cell} {
+    if {![regexp {x(\d*)p?(\d*)[A-Za-z]*_ASAP7} $cell -> whole fraction]} {
+        return 0
+    }
+    if {$whole eq ""} {
+        return [expr {double("0.$fraction")}]
+    }
+    if {$fraction eq ""} {
+        return [expr {double($whole)}]
+    }
+    return [expr {double("$whole.$fraction")}]
+}
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+set settings {}
+proc setting {name value} {
+    global settings
+    append settings [format "set tech(%-16s %s\n" "$name)" [list $value]]
+}
+
+setting platform $platform
+setting site     asap7sc7p5t
+setting tech_lef $platform/lef/asap7_tech_1x_201209.lef
+
+set cell_lefs {}
+foreach flavour $flavours {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+setting cell_lefs  $cell_lefs
+setting macro_lefs [lmap macro $macros { string cat $platform/lef/$macro.lef }]
+
+foreach corner $corners {
+    set files {}
+    foreach family $families {
+        foreach flavour $flavours {
+            lappend files [cell_library $family $flavour $corner]
+        }
+    }
+    setting cells,$corner $files
+}
+setting macro_libs [lmap macro $macros { string cat $libdir/$macro.lib }]
+
+# --------------------------------------------------------------------------
+# Cell lists
+# --------------------------------------------------------------------------
+
+set all {}
+foreach family $families {
+    foreach flavour $flavours {
+        lappend all {*}[cell_names [cell_library $family $flavour SS]]
+    }
+}
+set all [lsort -unique $all]
+
+set weakest {}
+set delays {}
+set clock_only {}
+set unfit_registers {}
+set scan_registers {}
+set clock_buffers {}
+set clock_inverters {}
+set clock_gates {}
+
+foreach cell $all {
+    set drive [drive_of $cell]
+    switch -glob -- $cell {
+        HB* {
+            lappend delays $cell
+        }
+        CKINVDC* {
+            lappend clock_only $cell
+            lappend clock_inverters $cell
+        }
+        ICG* {
+            lappend clock_only $cell
+            lappend clock_gates $cell
+        }
+        BUF* {
+            if {$drive >= 4} {
+                lappend clock_buffers $cell
+            }
+        }
+        SDFH* {
+            lappend scan_registers $cell
+        }
+        DFFHQx* - DFFL* - SDFL* - DFFASR* - DHL* - DLL* {
+            lappend unfit_registers $cell
+        }
+    }
+    if {$drive > 0 && $drive < 0.5} {
+        lappend weakest $cell
+    }
+}
+
+# Drives under x0.5 (xp2, xp25, xp33) and the delay cells are withheld
+# from data paths.
+setting weakest $weakest
+setting delay_cells $delays
+
+# Clock nets take only these.
+setting clock_buffers $clock_buffers
+setting clock_inverters $clock_inverters
+setting clock_gates $clock_gates
+
+# DFFHQx4 has no scan twin, and falling-edge, asynchronous and latch cells
+# have no place in this design.
+setting unfit_registers $unfit_registers
+setting scan_registers $scan_registers
+
+setting dont_use [concat $weakest $delays $clock_only $unfit_registers]
+
+# Synthesis also leaves scan flops to the swap after the floorplan.
+setting dont_use_synth [concat $weakest $delays $clock_only $unfit_registers $scan_registers]
+
+setting tap_cell TAPCELL_ASAP7_75t_[lindex $flavours 0]
+setting tie_high [list TIEHIx1_ASAP7_75t_[lindex $flavours 0] H]
+setting tie_low  [list TIELOx1_ASAP7_75t_[lindex $flavours 0] L]
+
+# --------------------------------------------------------------------------
+# Layers
+# --------------------------------------------------------------------------
+
+# The lane routes on M1 to M6 and the top on M1 to M7. M1 holds the cells'
+# pins and rails, so signal routing starts at M2. M8 and M9 carry power only.
+setting layers,lane    {signal M2-M6 clock M4-M6 power {M1 M2 M5 M6}}
+setting layers,fitzroy {signal M2-M7 clock M4-M7 power {M1 M2 M5 M6 M7 M8 M9}}
+
+# --------------------------------------------------------------------------
+# Per-layer R and C
+# --------------------------------------------------------------------------
+
+# The platform's fitted values, read from its wire script. They stand until
+# a fit to OpenRCX extraction of this block replaces them.
+set rc {}
+set channel [open $platform/setRC.tcl]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+        dict set rc $layer [list $resistance $capacitance]
+    }
+    if {[regexp {^set_layer_rc -via (V\d) -resistance (\S+)} $line -> via resistance]} {
+        dict set vias $via $resistance
+    }
+    if {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
+        setting wire_signal [list $resistance $capacitance]
+    }
+}
+close $channel
+
+# The platform gives M8 and M9 no resistance, which stops drop analysis.
+# These are the extraction rules' sheet values in kohm per um.
+dict set rc M8 [list 8.4e-3 [lindex [dict get $rc M7] 1]]
+dict set rc M9 [list 8.9e-3 [lindex [dict get $rc M7] 1]]
+setting layer_rc $rc
+setting via_rc   $vias
+
+# The tree is routed from M4 up. The platform's clock wire (51 ohm per um)
+# is far above M5's 19, so clocks are estimated on M5.
+setting wire_clock_layer M5
+
+# --------------------------------------------------------------------------
+# Setup margins by stage
+# --------------------------------------------------------------------------
+
+# Each margin is what the next steps are expected to take from setup slack,
+# so a stage repairs to it and is judged against it.
+#
+# After placement the clock is still ideal. The tree brings skew and the
+# slower edges of gated branches, and global routing brings detours.
+setting margin,place 50
+# After the tree, detours around the macros and through the channels are
+# not yet known, nor is via resistance.
+setting margin,cts 30
+# After global routing, coupling and the extracted pin access are still
+# unseen.
+setting margin,grt 15
+# After detailed routing, parasitics are extracted as sign-off extracts them.
+setting margin,route 0
+
+# --------------------------------------------------------------------------
+# Output
+# --------------------------------------------------------------------------
+
+file mkdir [file dirname $output]
+set channel [open $output.tmp w]
+puts $channel "# Generated by flow/tech.tcl from $platform"
+puts $channel $settings
+close $channel
+file rename -force $output.tmp $output

@@ -98,15 +98,15 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 # Scan chains
 # --------------------------------------------------------------------------
 
-# Chains 128 to 131 hold the clk_cfg flops of the top's own logic. Every
+# Chains 128 and 129 hold the clk_cfg flops of the top's own logic. Every
 # other chain is on clk_core. The ports are idle in function mode and get
 # half the period of their clock.
 set core_scan_in  {}
 set core_scan_out {}
 set cfg_scan_in   {}
 set cfg_scan_out  {}
-for {set chain 0} {$chain < 152} {incr chain} {
-    if {$chain >= 128 && $chain <= 131} {
+for {set chain 0} {$chain < 168} {incr chain} {
+    if {$chain >= 128 && $chain <= 129} {
         lappend cfg_scan_in  "scan_in\[$chain\]"
         lappend cfg_scan_out "scan_out\[$chain\]"
     } else {

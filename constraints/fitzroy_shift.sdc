@@ -54,11 +54,11 @@ set cfg  [at_mean_arrival clk_cfg]
 set outside 5000
 
 # --------------------------------------------------------------------------
-# clk_cfg, AXI4-Lite, interrupt, register reset and chains 128 to 131
+# clk_cfg, AXI4-Lite, interrupt, register reset and chains 128 and 129
 # --------------------------------------------------------------------------
 
-set cfg_inputs  [get_ports {rst_cfg_n scan_in[128] scan_in[129] scan_in[130] scan_in[131]}]
-set cfg_outputs [get_ports {irq scan_out[128] scan_out[129] scan_out[130] scan_out[131]}]
+set cfg_inputs  [get_ports {rst_cfg_n scan_in[128] scan_in[129]}]
+set cfg_outputs [get_ports {irq scan_out[128] scan_out[129]}]
 lappend cfg_inputs  {*}[get_ports -filter "direction == input" cfg_*]
 lappend cfg_outputs {*}[get_ports -filter "direction == output" cfg_*]
 

@@ -72,15 +72,15 @@ cfg_rready                    in     1
 irq                           out    1       interrupt, active high, level
 scan_en                       in     1       scan shift enable
 test_mode                     in     1       test mode: reset synchronizers bypassed
-scan_in                       in     152     scan chain inputs
-scan_out                      out    152     scan chain outputs
+scan_in                       in     168     scan chain inputs
+scan_out                      out    168     scan chain outputs
 ============================  =====  ======  ===========================================
 
 The streams and the core side run on ``clk_core``. The AXI4-Lite port and
 ``irq`` run on ``clk_cfg``. ``bits_in_space`` is a level on ``clk_core``.
 
 Scan chains 0 to 31 belong to lane 0, 32 to 63 to lane 1, 64 to 95 to lane 2,
-96 to 127 to lane 3 and 128 to 151 to the top's own logic. ``scan_en`` and
+96 to 127 to lane 3 and 128 to 167 to the top's own logic. ``scan_en`` and
 ``test_mode`` must be 0 in function mode.
 
 1.2 Timing at the ports

@@ -173,7 +173,7 @@ interface description, section 7. A reset of either domain ends a running
 pass, and the streams stay idle until software starts a new one.
 
 Full scan uses chains of at most 300 flops, each within one clock domain, so
-no lockup latch is needed. The lane has 32 chains and the top's own logic 24.
+no lockup latch is needed. The lane has 32 chains and the top's own logic 40, two of them on ``clk_cfg``.
 Clock gates are placed in the RTL through one wrapper around the kit's ICG
 cell, with its test enable driven by ``scan_en`` or ``test_mode``.
 

@@ -142,7 +142,7 @@ result unconnected_supplies $open
 # Each of the level's own chains runs from its scan input to its scan
 # output through at most 300 flops of one clock domain and ends on no reset
 # synchronizer's first stage. Together they hold every scan flop.
-set own [dict get {lane {0 31} fitzroy {128 151}} $level]
+set own [dict get {lane {0 31} fitzroy {128 167}} $level]
 set chained 0
 set faults {}
 for {set chain [lindex $own 0]} {$chain <= [lindex $own 1]} {incr chain} {

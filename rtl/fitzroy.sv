@@ -54,8 +54,8 @@ module fitzroy (
 
   input  logic          scan_en,
   input  logic          test_mode,
-  input  logic [151:0]  scan_in,
-  output logic [151:0]  scan_out
+  input  logic [167:0]  scan_in,
+  output logic [167:0]  scan_out
 );
 
   // a builder read gets its data after two stages out, the lane's three
@@ -844,6 +844,6 @@ module fitzroy (
   );
 
   // the top's own chains are stitched after synthesis
-  assign scan_out[151:128] = '0;
+  assign scan_out[167:128] = '0;
 
 endmodule

@@ -13,12 +13,12 @@ set density 0.60
 # First placement and scan chains
 # --------------------------------------------------------------------------
 
-# The top's own flops form 24 chains, 128 to 131 on clk_cfg and 132 to 151
+# The top's own flops form 40 chains, 128 and 129 on clk_cfg and 130 to 167
 # on clk_core, as the constraints assume. The lanes' chains pass through
 # the top to ports of their own.
 global_placement -density $density -random_seed 1
 
-foreach {clock first last} {clk_cfg 128 131 clk_core 132 151} {
+foreach {clock first last} {clk_cfg 128 129 clk_core 130 167} {
     set chains {}
     for {set chain $first} {$chain <= $last} {incr chain} {
         lappend chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]

@@ -100,7 +100,8 @@
       "+test=tables",
       "+test=pass2",
       "+test=saturate"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/fitzroy_model.py",

@@ -89,7 +89,8 @@
       "+test=tables",
       "+test=pass2",
       "+test=saturate"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/fitzroy_model.py",

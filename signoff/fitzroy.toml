@@ -26,6 +26,39 @@ name = "shift"
 sdc  = ["constraints/fitzroy_shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Budgets of the handshake outputs and inputs
+# --------------------------------------------------------------------------
+
+# The ready of an input stream and the ready of an output stream take the
+# budget of their stream.
+[[timing.port]]
+name      = ["bits_in_tready", "bits_in_space*"]
+modes     = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["bits_out_tready"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+
+[[timing.port]]
+name      = ["coef_in_tready"]
+modes     = ["func"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name      = ["coef_out_tready"]
+modes     = ["func"]
+input_ns  = [0.0, 0.60]
+
+# Scan ports carry no function-mode data; they keep half a period as in shift.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 

@@ -23,6 +23,29 @@ name = "shift"
 sdc  = ["constraints/lane_shift.sdc"]
 
 # --------------------------------------------------------------------------
+# Port budgets of the lane
+# --------------------------------------------------------------------------
+
+# Every lane port is registered on both sides, and the top takes 750 ps of
+# each 1,250 ps path (constraints/lane_func.sdc gives the derivation).
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 

@@ -119,6 +119,28 @@ and canonical codes, then the encode-table writes to all four lanes at once.
 The estimate is 1,000 cycles of reader tail, 4,600 cycles for an AC table and
 600 for a DC table, about 11,400 in all.
 
+2.6 Block buffer count
+----------------------
+
+``BLOCK_BUFFERS`` may be 1 to 3. It is set from the first synthesis of the
+full design, whose cell counts are listed below with the workload's pass-1
+rate at each count.
+
+=============  ==============  ==========  ==================  ====================
+Buffers        Lane cells      Lane flops  Block cells         pass1_block_cycles
+=============  ==============  ==========  ==================  ====================
+1              24,066          7,759       138,167             52
+2              26,431          8,918       147,627             52
+3              29,006          10,077      157,927             51
+=============  ==============  ==========  ==================  ====================
+
+Block cells are four lanes and the top's own 41,903 cells, before placement.
+The planned size is 118,000 placed cells, so one buffer comes nearest to it,
+and the rate holds well inside the limit of 56 cycles because the
+symbolizer takes its copy of a finished block at once. Three buffers would
+also need more than 32 chains of 300 flops. The lane's default is therefore
+one buffer.
+
 3 Memories
 ==========
 
@@ -184,8 +206,8 @@ cell, with its test enable driven by ``scan_en`` or ``test_mode``.
 5.1 Lane ports
 --------------
 
-The lane, module ``lane`` with parameter ``BLOCK_BUFFERS`` (1 to 3, 2 by
-default), is placed four times as ``u_lane0`` to ``u_lane3``. Its ports are
+The lane, module ``lane`` with parameter ``BLOCK_BUFFERS`` (1 to 3, 1 by
+default, section 2.6), is placed four times as ``u_lane0`` to ``u_lane3``. Its ports are
 listed below. Every output is driven by a register and every input is
 registered before use, so all paths between the lane and the top run from
 register to register.

@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module lane #(
-  parameter int BLOCK_BUFFERS = 2
+  parameter int BLOCK_BUFFERS = 1
 ) (
   input  logic          clk_core,
   input  logic          rst_core_n,

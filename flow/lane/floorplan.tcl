@@ -18,7 +18,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # --------------------------------------------------------------------------
 
-# The core holds the cells at 54% beside the six macros. Its sides keep the
+# The cells and the six macros fill 54% of the core. Its sides keep the
 # plan's 140 by 77 um proportion, so the top's arrangement of four lanes
 # holds. The width is rounded to whole sites and the height to 8 rows
 # (2.16 um), on which the M4 tracks and the rows meet, so the top can place
@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {$cell_area / $utilization + $macro_area}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set rows  [expr {$row_step * int(ceil(sqrt($core_area * $aspect) / ($row_step * $row_height)))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 set width  [expr {$sites * $site_width}]
@@ -56,7 +56,7 @@ puts $outline [format "cell_area   %10.1f um2" $cell_area]
 puts $outline [format "macro_area  %10.1f um2" $macro_area]
 puts $outline [format "width       %10.3f um" $width]
 puts $outline [format "height      %10.3f um" $height]
-puts $outline [format "utilization %10.3f" [expr {$cell_area / ($width * $height - $macro_area)}]]
+puts $outline [format "utilization %10.3f" [expr {($cell_area + $macro_area) / ($width * $height)}]]
 close $outline
 
 # --------------------------------------------------------------------------

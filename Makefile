@@ -140,7 +140,7 @@ $(BUILD)/lane/place/lane.png: $(BUILD)/lane/place/picture.sha
 	    openroad -gui -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
 
 $(BUILD)/fitzroy/place/fitzroy.png: $(BUILD)/fitzroy/place/picture.sha
-	QT_QPA_PLATFORM=offscreen DEF=$(@D)/fitzroy.def PNG=$@ BLOCK_LEFS=$(BUILD)/lane/views/lane.lef \
+	QT_QPA_PLATFORM=offscreen DENSITY=1 DEF=$(@D)/fitzroy.def PNG=$@ BLOCK_LEFS=$(BUILD)/lane/views/lane.lef \
 	    openroad -gui -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # --------------------------------------------------------------------------
@@ -194,3 +194,35 @@ eqcheck-lane: $(BUILD)/lane/place/lane.odb
 early: $(BUILD)/lane/place/lane.odb $(BUILD)/fitzroy/place/fitzroy.odb
 	signoff run signoff/lane.toml --early $(BUILD)/lane/place/lane.def
 	signoff run signoff/fitzroy.toml --early $(BUILD)/fitzroy/place/fitzroy.def
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+# The README's test command. The testbench and its mutants run at both
+# levels, the lane goes through global placement and its checks, its last
+# netlist is proved equal to the RTL, and the early sign-off run holds each
+# level's constraints: the lane on its placed DEF, the top on its netlist.
+.PHONY: ci ci-bench ci-early
+
+ci: model-check ci-bench ci-flow eqcheck-lane ci-early
+
+ci-bench:
+	signoff run signoff/lane.toml --only lock,design,bench,mutants
+	signoff run signoff/fitzroy.toml --only lock,design,bench,mutants
+
+ci-early: $(BUILD)/lane/place/lane.odb $(BUILD)/lane/views/lane_SS.lib $(BUILD)/fitzroy/synth/fitzroy.v
+	signoff run signoff/lane.toml --early $(BUILD)/lane/place/lane.def
+	signoff run signoff/fitzroy.toml --early $(BUILD)/fitzroy/synth/fitzroy.v
+
+# --------------------------------------------------------------------------
+# Pictures for the README and the run records
+# --------------------------------------------------------------------------
+
+# runs/images holds reduced copies of the layout pictures, made here.
+.PHONY: pictures
+pictures: $(BUILD)/lane/place/lane.png $(BUILD)/fitzroy/place/fitzroy.png
+	mkdir -p runs/images
+	convert $(BUILD)/fitzroy/place/fitzroy.png -resize 480x480 runs/images/fitzroy_place.png
+	convert $(BUILD)/lane/place/lane.png -resize 600x600 runs/images/lane_place.png
+

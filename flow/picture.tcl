@@ -14,6 +14,12 @@ read_def $::env(DEF)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 
+# At the top the cells are too small to draw at this scale, so their
+# placement density is shown instead.
+if {[info exists ::env(DENSITY)] && $::env(DENSITY)} {
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
+
 # About 1,200 pixels along the longer side. The area is given, since the
 # default view of an L-shaped die writes no image.
 set block  [ord::get_db_block]

@@ -1,0 +1,46 @@
+.. ==========================================================================
+.. runs.rst : table of the implementation runs
+.. ==========================================================================
+
+=================
+Fitzroy-JTX runs
+=================
+
+1 Table
+=======
+
+Every run that decided something is listed below. Slack figures are at the
+SS corner with scan flops, clock gates, 5% OCV, 10% on the macros' typical
+views and 40 ps of setup uncertainty, before the clock tree (ideal clocks),
+so hold is not yet repaired. Overflow and DRC count need a routed run, and
+no run has reached routing yet.
+
+====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
+Run   Commit      Level    Stage    WNS    Worst slack  TNS    Hold      Overflow  DRC    Core area
+====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
+R1    80abf5d     lane     place    0 ps   +170 ps      0      -12.6 ps  not run   n/r    130.8 x 75.6
+R1    80abf5d     fitzroy  place    0 ps   +127 ps      0      -11.8 ps  not run   n/r    298.0 x 341.3
+R2    a078341     fitzroy  place    0 ps   +125.5 ps    0      -11.8 ps  not run   n/r    298.0 x 341.3
+R3    2bb6688     lane     place    0 ps   +130.9 ps    0      -12.6 ps  not run   n/r    127.2 x 71.3
+R4    2bb6688     fitzroy  place    0 ps   +99.2 ps     0      -11.8 ps  not run   n/r    290.7 x 332.6
+R5    c58e69f     lane     place    0 ps   +114.8 ps    0      -10.3 ps  not run   n/r    138.2 x 79.9
+R5    c58e69f     fitzroy  place    0 ps   +116.3 ps    0      -11.9 ps  not run   n/r    312.8 x 352.1
+====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
+
+The sign-off command's runs are listed below.
+
+====  ==========  =======  =========================  ============================================
+Run   Commit      Level    Checks                     Result
+====  ==========  =======  =========================  ============================================
+S1    1eef503     fitzroy  lock, design, bench        PASS, pass1_block_cycles 52, table_build_cycles 3439
+S2    1eef503     fitzroy  mutants                    ERROR, the bench fails on the RTL as Yosys reads it
+E1    1eef503     both     early, on the placed DEF   PARTIAL (sdc, constrained, exceptions, taps pass)
+====  ==========  =======  =========================  ============================================
+
+2 Records
+=========
+
+* ``r1_first_placement.rst``: R1 and R2, the top's scan chains.
+* ``r3_block_buffers.rst``: R3 and R4, the choice of ``BLOCK_BUFFERS``.
+* ``r5_lane_utilization.rst``: R5, the lane's starting utilization.
+* ``s1_bench.rst``: S1, S2 and E1.

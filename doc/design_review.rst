@@ -49,8 +49,8 @@ named by their ``+test`` argument.
      - serious
      - The symbolizer counts from its own copy of the bitmap and sizes, so a
        buffer is free 8 cycles after its last write.
-     - ``workload`` (FIGURE pass1_block_cycles); the project's own run at
-       ``BLOCK_BUFFERS`` 1 and 3
+     - ``workload`` (FIGURE pass1_block_cycles at the chosen single
+       buffer); ``tests/block_buffers.sh`` at 2 and 3 buffers
    * - DR-4
      - A table with one symbol gets a code length of 0, and the all-ones code
        can be assigned to a real symbol.

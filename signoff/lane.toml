@@ -49,6 +49,12 @@ load_ff = 10
 # Macros
 # --------------------------------------------------------------------------
 
+# The tile banks belong to the top; the top's RTL around the lane in the
+# testbench needs their model.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]

@@ -29,6 +29,19 @@ layout = laypnr -exit $(1) > $(2) 2>&1
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
+# $(call simulate_design,FILE_LIST,TOP,SEED,SOURCES)
+#
+# The design's sources follow the list, and files without a timescale get
+# 1ns/1ps, as the benches have.
+simulate_design = poppy sim --timescale 1ns/1ps -f $(1) $(4) --top $(2) --seed $(3)
+
+# $(call simulate_netlist,FILE_LIST,TOP,SEED,NETLISTS,CELL_MODELS)
+#
+# Netlists run at zero delay with their cells' specify blocks off. The
+# cell and macro models are read with -v, so that none of their modules is
+# taken for a top.
+simulate_netlist = poppy sim -nospecify --timescale 1ns/1ps -f $(1) $(4) $(addprefix -v ,$(5)) --top $(2) --seed $(3)
+
 # --------------------------------------------------------------------------
 # Equivalence by eqcheck
 # --------------------------------------------------------------------------

@@ -87,9 +87,17 @@ module builder_dht (
         pack_fill  <= 3'd0;
         write_word <= 6'd0;
       end
+
+      // Bytes are placed through a decode of pack_fill, not a variable
+      // part-select, because a netlist written back from the part-select
+      // holds a negative-offset select that some simulators misplace.
       if (byte_valid) begin
-        pack[8 * pack_fill +: 8] <= byte_data;
-        pack_fill                <= pack_fill + 3'd1;
+        for (int slot = 0; slot < 8; slot++) begin
+          if (pack_fill == 3'(slot)) begin
+            pack[8 * slot +: 8] <= byte_data;
+          end
+        end
+        pack_fill <= pack_fill + 3'd1;
       end
       if (word_full || word_part) begin
         write_word <= write_word + 6'd1;

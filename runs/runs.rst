@@ -35,6 +35,7 @@ Run   Commit      Level    Checks                     Result
 S1    1eef503     fitzroy  lock, design, bench        PASS, pass1_block_cycles 52, table_build_cycles 3439
 S2    1eef503     fitzroy  mutants                    ERROR, the bench fails on the RTL as Yosys reads it
 E1    1eef503     both     early, on the placed DEF   PARTIAL (sdc, constrained, exceptions, taps pass)
+S3    ff46f86     fitzroy  mutants                    PASS, 26 of 30 and 17 of 20 caught, 7 survivors
 ====  ==========  =======  =========================  ============================================
 
 2 Records

@@ -2,9 +2,9 @@
 .. s1_bench.rst : first sign-off runs of the testbench and constraints
 .. ==========================================================================
 
-=======================================================
-S1, S2 and E1: testbench, mutants and early sign-off
-=======================================================
+======================================================
+S1 to S3 and E1: testbench, mutants and early sign-off
+======================================================
 
 S1 ran ``signoff run signoff/fitzroy.toml --only lock,design,bench``. All
 eleven runs passed::
@@ -20,9 +20,23 @@ RTL as Yosys reads it, and the workload failed there::
 
     error at cycle 12817: DHT packet beat 1 byte 5 (stream byte 5): 00, expected 01
 
-Byte 5 of the DHT packet is BITS[1] of the first table, so the table
-builder is read differently by Yosys and by Verilator. The same difference
-would reach the synthesized netlist. This is open and listed.
+Byte 5 of the DHT packet is BITS[1] of the first table. Running Yosys on one
+builder module at a time located it in ``builder_dht``, whose byte packing
+used a variable-start part-select write. Yosys reads it correctly but writes
+it back as a select that starts at a negative bit, which Verilator misplaces
+(Icarus follows the standard). Synthesis was not affected: the netlist is
+the same before and after the change, and a gate-level run of all eleven
+bench runs on the synthesized top and lane passed. The byte is now written
+through a decode of its slot, which Yosys proves equal to the old form.
+
+S3 ran the mutant check again on that RTL::
+
+    PASS  mutants      2 of 2 items passed, 649 s
+
+It caught 26 of 30 mutants (85% needed) and 17 of 20 in control logic (70%
+needed). Seven survived, in ``lane_infifo.sv:60``, ``top_control.sv:136``
+and ``:496``, ``lane_frontend.sv:127`` and ``:137``, ``lane_decode.sv:131``
+and ``top_assembler.sv:287``. Each is to get a better test.
 
 E1 ran the early sign-off on the placed DEF of each level. Lock, taps, sdc,
 constrained and exceptions pass at both levels.

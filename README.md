@@ -28,6 +28,7 @@ sign-off run are still open. The figures below come from commit
 | Scan chains | at most 300 flops | lane 243, top 268 | R5 |
 | Static IR drop, lane and top | 1.0% and 2.0% | not run | |
 | Parasitic correlation, stage margins | see doc/plan.rst | not run | |
+| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26), 85% (17) | S3 |
 | Sign-off at every level | SIGNOFF PASS | not run in full | |
 
 Closed so far: the specification and review table (doc/), the reference
@@ -37,7 +38,7 @@ with the floorplan and scan checks, and the lane's equivalence proof.
 
 Open, each with its reason in signoff/pending or runs/:
 
-* the mutant check, whose bench fails on the RTL as Yosys reads it (S2);
+* seven surviving mutants, which pass the bars but are to get better tests (S3);
 * the top's own cell count, over the specification's 36,000 (R1);
 * clock trees, hold repair, routing, GDS, extraction and the full sign-off
   run at both levels, with IR drop, correlation and stage margins;

@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile : synthesis, placement and checks of Fitzroy-JTX
+# Makefile : synthesis, layout and checks of Fitzroy-JTX
 # ==========================================================================
 
 SHELL := /bin/bash
@@ -92,10 +92,43 @@ $(BUILD)/lane/place/inputs.sha: $(BUILD)/lane/pdn/lane.odb FORCE
 $(BUILD)/lane/place/lane.odb: $(BUILD)/lane/place/inputs.sha
 	$(call layout,flow/lane/place.tcl,$(@D)/place.log)
 
-# The timing views leave out the driving cell, which would else count into
-# every arc of the model.
-$(BUILD)/lane/views/inputs.sha: $(BUILD)/lane/place/lane.odb FORCE
-	$(call stamp,flow/lane/views.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(BUILD)/lane/place/lane.odb)
+$(BUILD)/lane/cts/inputs.sha: $(BUILD)/lane/place/lane.odb FORCE
+	$(call stamp,flow/lane/cts.tcl tools/layout_hooks.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(SIGNOFF_SDC) $(BUILD)/lane/place/lane.odb)
+
+$(BUILD)/lane/cts/lane.odb: $(BUILD)/lane/cts/inputs.sha
+	$(call layout,flow/lane/cts.tcl,$(@D)/cts.log)
+
+# Global and detailed routing run as one step, which stops at global
+# routing unless that is clean. Its database is kept in grt/.
+$(BUILD)/lane/route/inputs.sha: $(BUILD)/lane/cts/lane.odb FORCE
+	$(call stamp,flow/lane/route.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(SIGNOFF_SDC) $(BUILD)/lane/cts/lane.odb)
+
+$(BUILD)/lane/route/lane.odb: $(BUILD)/lane/route/inputs.sha
+	$(call layout,flow/lane/route.tcl,$(@D)/route.log)
+
+$(BUILD)/lane/final/inputs.sha: $(BUILD)/lane/route/lane.odb FORCE
+	$(call stamp,flow/lane/finish.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(SIGNOFF_SDC) $(BUILD)/lane/route/lane.odb)
+
+$(BUILD)/lane/final/lane.odb: $(BUILD)/lane/final/inputs.sha
+	$(call layout,flow/lane/finish.tcl,$(@D)/finish.log)
+
+# The GDS is the final DEF with the cells' layouts merged in. The macros
+# have no layout and stay empty. The technology file's LEF paths count from
+# the DEF's real folder, so the merge reads the DEF there.
+$(BUILD)/lane/final/lane.gds: $(BUILD)/lane/final/lane.odb
+	folder=$$(realpath $(@D)) && \
+	lefs=$$(echo 'source $(TECH); puts [concat $$tech(tech_lef) $$tech(cell_lefs) $$tech(macro_lefs)]' | tclsh) && \
+	layouts=$$(echo 'source $(TECH); puts $$tech(cell_gds)' | tclsh) && \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $$folder/lane.lyt --lef-files $$lefs --reference-dir $$folder && \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=lane -rd in_def=$$folder/lane.def -rd in_files="$$layouts" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$$folder/lane.lyt -rd out_file=$$folder/lane.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $$folder/gds.log 2>&1 || { tail $$folder/gds.log; exit 1; }
+
+# The timing views come from the routed lane and leave out the driving
+# cell, which would else count into every arc of the model.
+$(BUILD)/lane/views/inputs.sha: $(BUILD)/lane/final/lane.odb FORCE
+	$(call stamp,flow/lane/views.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(SIGNOFF_SDC) $(BUILD)/lane/final/lane.odb $(BUILD)/lane/final/lane.spef)
 
 $(BUILD)/lane/views/lane_SS.lib: $(BUILD)/lane/views/inputs.sha
 	grep -v set_driving_cell constraints/lane_func.sdc > $(@D)/lane_views.sdc
@@ -169,7 +202,7 @@ $(BUILD)/fitzroy/place/checks.pass: $(BUILD)/fitzroy/place/checks.sha
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: synth-lane synth-fitzroy place-lane place-fitzroy ci-flow eqcheck-lane early
+.PHONY: synth-lane synth-fitzroy place-lane route-lane final-lane place-fitzroy ci-flow eqcheck-lane early
 
 synth-lane: $(BUILD)/lane/synth/lane.v
 	@grep -h 'FLOW-040' $(BUILD)/lane/synth/synth.log
@@ -177,8 +210,14 @@ synth-lane: $(BUILD)/lane/synth/lane.v
 synth-fitzroy: $(BUILD)/fitzroy/synth/fitzroy.v
 	@grep -h 'FLOW-040' $(BUILD)/fitzroy/synth/synth.log
 
-place-lane: $(BUILD)/lane/place/lane.odb $(BUILD)/lane/views/lane_SS.lib $(BUILD)/lane/place/lane.png
+place-lane: $(BUILD)/lane/place/lane.odb $(BUILD)/lane/place/lane.png
 	@cat $(BUILD)/lane/place/summary.rpt
+
+route-lane: $(BUILD)/lane/route/lane.odb
+	@cat $(BUILD)/lane/route/summary.rpt
+
+final-lane: $(BUILD)/lane/final/lane.gds $(LANE_VIEWS)
+	@cat $(BUILD)/lane/final/summary.rpt
 
 place-fitzroy: $(BUILD)/fitzroy/place/fitzroy.odb $(BUILD)/fitzroy/place/fitzroy.png
 	@cat $(BUILD)/fitzroy/place/summary.rpt
@@ -203,6 +242,7 @@ early: $(BUILD)/lane/place/lane.odb $(BUILD)/fitzroy/place/fitzroy.odb
 # levels, the lane goes through global placement and its checks, its last
 # netlist is proved equal to the RTL, and the early sign-off run holds each
 # level's constraints: the lane on its placed DEF, the top on its netlist.
+# The top's run reads the lane's views, which come from the routed lane.
 .PHONY: ci ci-bench ci-early
 
 ci: model-check ci-bench ci-flow eqcheck-lane ci-early
@@ -226,3 +266,50 @@ pictures: $(BUILD)/lane/place/lane.png $(BUILD)/fitzroy/place/fitzroy.png
 	convert $(BUILD)/fitzroy/place/fitzroy.png -resize 480x480 runs/images/fitzroy_place.png
 	convert $(BUILD)/lane/place/lane.png -resize 600x600 runs/images/lane_place.png
 
+# --------------------------------------------------------------------------
+# Scan shift and reset X checks
+# --------------------------------------------------------------------------
+
+# The scan targets trace the chains of a placed netlist and shift a single
+# one and a 0011 run through all of them in shift mode. They read the
+# netlists as they stand and never start the layout. The kit's Verilog
+# covers its regular-Vt cells only, so the trace also writes the low-Vt
+# models from their twins.
+OWNSIM          ?= $(BUILD)/ownsim
+SIM_TIMEOUT     ?= 600
+LANE_NETLIST    ?= $(BUILD)/lane/place/lane.v
+FITZROY_NETLIST ?= $(BUILD)/fitzroy/place/fitzroy.v
+CELL_FOLDER     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS     := $(wildcard $(CELL_FOLDER)/asap7sc7p5t_*_RVT_*.v)
+MACRO_MODELS    := $(wildcard models/*.v)
+
+# $(call run_check,LOG,PASS_LINE,COMMAND)
+#
+# A run passes on exit 0 with its pass line, and is cut after SIM_TIMEOUT
+# seconds.
+define run_check
+	timeout $(SIM_TIMEOUT) $(3) > $(1) 2>&1; status=$$?; cat $(1); \
+	if [ $$status -eq 124 ]; then echo "$@: FAIL: no verdict after $(SIM_TIMEOUT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^$(2)$$' $(1); then echo "$@: FAIL, see $(1)"; exit 1; fi
+endef
+
+.PHONY: scan-shift-lane scan-shift-fitzroy xprop
+
+scan-shift-lane:
+	@test -n "$(CELL_MODELS)" || { echo "$@: FAIL: no cell models in $(CELL_FOLDER)"; exit 1; }
+	rm -rf $(OWNSIM)/lane && mkdir -p $(OWNSIM)/lane
+	python3 tests/scan_chains.py --top lane --netlist $(LANE_NETLIST) \
+	    $(addprefix --model ,$(CELL_MODELS) $(MACRO_MODELS)) --out $(OWNSIM)/lane
+	$(call run_check,$(OWNSIM)/lane/shift.log,SCAN SHIFT PASS,$(call simulate_netlist,tb/scan_shift_lane_tb.f,scan_shift_lane_tb,1,$(LANE_NETLIST),$(CELL_MODELS) $(OWNSIM)/lane/cells_lvt.v $(MACRO_MODELS)) +chains=$(OWNSIM)/lane/chains.hex)
+
+scan-shift-fitzroy:
+	@test -n "$(CELL_MODELS)" || { echo "$@: FAIL: no cell models in $(CELL_FOLDER)"; exit 1; }
+	rm -rf $(OWNSIM)/fitzroy && mkdir -p $(OWNSIM)/fitzroy
+	python3 tests/scan_chains.py --top fitzroy --netlist $(FITZROY_NETLIST) --netlist $(LANE_NETLIST) \
+	    $(addprefix --model ,$(CELL_MODELS) $(MACRO_MODELS)) --out $(OWNSIM)/fitzroy
+	$(call run_check,$(OWNSIM)/fitzroy/shift.log,SCAN SHIFT PASS,$(call simulate_netlist,tb/scan_shift_fitzroy_tb.f,scan_shift_fitzroy_tb,1,$(FITZROY_NETLIST) $(LANE_NETLIST),$(CELL_MODELS) $(OWNSIM)/fitzroy/cells_lvt.v $(MACRO_MODELS)) +chains=$(OWNSIM)/fitzroy/chains.hex)
+
+# The RTL top in four states around both resets
+xprop:
+	rm -rf $(OWNSIM)/xprop && mkdir -p $(OWNSIM)/xprop
+	$(call run_check,$(OWNSIM)/xprop/xprop.log,XPROP PASS,$(call simulate_design,tb/xprop_tb.f,xprop_tb,1,$(FITZROY_RTL)))

@@ -83,6 +83,7 @@ foreach flavour $flavours {
     lappend cell_lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 setting cell_lefs  $cell_lefs
+setting cell_gds   [lmap flavour $flavours { string cat $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds }]
 setting macro_lefs [lmap macro $macros { string cat $platform/lef/$macro.lef }]
 
 foreach corner $corners {
@@ -172,6 +173,13 @@ setting tap_cell TAPCELL_ASAP7_75t_[lindex $flavours 0]
 setting tie_high [list TIEHIx1_ASAP7_75t_[lindex $flavours 0] H]
 setting tie_low  [list TIELOx1_ASAP7_75t_[lindex $flavours 0] L]
 
+# A gap takes a filler of its neighbours' flavour, so each flavour has its own.
+set fill_cells {}
+foreach flavour $flavours {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+setting fill_cells $fill_cells
+
 # --------------------------------------------------------------------------
 # Layers
 # --------------------------------------------------------------------------
@@ -231,6 +239,21 @@ setting margin,cts 30
 setting margin,grt 15
 # After detailed routing, parasitics are extracted as sign-off extracts them.
 setting margin,route 0
+# Fill changes no wire, so the final database is judged as the routed one.
+setting margin,final 0
+
+# --------------------------------------------------------------------------
+# Hold margins by stage
+# --------------------------------------------------------------------------
+
+# Hold is repaired at both corners to these slacks. Every scan hop is a
+# hold path, and at FF about 1,500 of them lie within 10 ps of met after
+# the tree, so each further ps of margin there costs some hundred buffers.
+setting hold_margin,cts 10
+# Extraction took 8 ps of hold slack from the global routes of the first
+# route, and flat timing at the top finds 4 to 6 ps less than the lane
+# alone.
+setting hold_margin,grt 15
 
 # --------------------------------------------------------------------------
 # Output

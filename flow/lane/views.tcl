@@ -1,5 +1,5 @@
 # ==========================================================================
-# views.tcl : lane abstract and timing view of one corner
+# views.tcl : routed lane abstract and timing view of one corner
 # ==========================================================================
 
 source flow/lib/setup.tcl
@@ -8,11 +8,13 @@ source flow/lib/setup.tcl
 # corner's clock to output, which hides hold at the top. The constraints
 # come without the driving cell, which would else count into every arc.
 set corner $::env(CORNER)
-read_db $build/lane/place/lane.odb
+read_db $build/lane/final/lane.odb
 read_libs $corner
+set ::clock_tree_built 1
 read_sdc $build/lane/views/lane_views.sdc
+set_propagated_clock [all_clocks]
 set_wires lane
-estimate_parasitics -placement
+read_spef $build/lane/final/lane.spef
 
 write_timing_model -library_name lane_$corner -cell_name lane $build/lane/views/lane_$corner.lib
 

@@ -68,15 +68,18 @@ free again 8 cycles after its last write, once its 8 rows have gone to the
 crossbar. With one buffer the next block's first write comes about 6 cycles
 into its decode, so the lane stalls for at most 8 cycles a block, which is
 the 56-cycle limit. With two or three buffers it does not stall. The four
-lanes then produce a block every 12 to 14 cycles, and the coefficient stream
-needs 5 beats a block, so it keeps up.
+lanes then produce a block every 12 to 14 cycles. The tile reader also has
+one bank slot a cycle, so it sends a block of 5 beats every 8 cycles, which
+keeps up.
 
 2.3 Pass-2 rate
 ---------------
 
-Pass 2 is bounded by the coefficient input stream at one block per 5 cycles.
-A lane encodes one symbol per cycle while it has a block, about 17 cycles a
-block, so four lanes keep up. The dealer writes in output order, so the lane
+Pass 2 is bounded by the dealer, which has one bank slot in every cycle
+and so writes one row a cycle, one block per 8 cycles. The coefficient input
+stream could bring a block every 5 cycles, so ``coef_in_tready`` is low for
+part of the time. A lane encodes one symbol per cycle while it has a block,
+about 17 cycles a block, so four lanes keep up with the dealer. The dealer writes in output order, so the lane
 that the assembler waits for always has its whole interval in its quarter,
 and pass 2 cannot deadlock. An output interval of at most 32 blocks fits a
 quarter and, at up to 16 bytes a block, the lane's 512-byte output FIFO.

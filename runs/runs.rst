@@ -12,8 +12,8 @@ Fitzroy-JTX runs
 Every run that decided something is listed below. Slack figures are at the
 SS corner with scan flops, clock gates, 5% OCV, 10% on the macros' typical
 views and 40 ps of setup uncertainty, before the clock tree (ideal clocks),
-so hold is not yet repaired. Overflow and DRC count need a routed run, and
-no run has reached routing yet.
+so hold is not yet repaired, except in the rows of L1, which are after the
+clock tree with hold at FF.
 
 ====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
 Run   Commit      Level    Stage    WNS    Worst slack  TNS    Hold      Overflow  DRC    Core area
@@ -25,6 +25,9 @@ R3    2bb6688     lane     place    0 ps   +130.9 ps    0      -12.6 ps  not run
 R4    2bb6688     fitzroy  place    0 ps   +99.2 ps     0      -11.8 ps  not run   n/r    290.7 x 332.6
 R5    c58e69f     lane     place    0 ps   +114.8 ps    0      -10.3 ps  not run   n/r    138.2 x 79.9
 R5    c58e69f     fitzroy  place    0 ps   +116.3 ps    0      -11.9 ps  not run   n/r    312.8 x 352.1
+L1    ba0a788     lane     cts      0 ps   +81.9 ps     0      +10.0 ps  -         -      138.2 x 79.9
+L1    ba0a788     lane     grt      0 ps   +84.7 ps     0      +15.0 ps  0         -      138.2 x 79.9
+L1    ba0a788     lane     route    0 ps   +92.4 ps     0      +8.3 ps   0         0      138.2 x 79.9
 ====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
 
 The sign-off command's runs are listed below.
@@ -36,6 +39,7 @@ S1    1eef503     fitzroy  lock, design, bench        PASS, pass1_block_cycles 5
 S2    1eef503     fitzroy  mutants                    ERROR, the bench fails on the RTL as Yosys reads it
 E1    1eef503     both     early, on the placed DEF   PARTIAL (sdc, constrained, exceptions, taps pass)
 S3    ff46f86     fitzroy  mutants                    PASS, 26 of 30 and 17 of 20 caught, 7 survivors
+L1    ba0a788     lane     all, with --record         SIGNOFF PASS, setup +98.0 ps, hold +8.0 ps, IR 0.88%
 ====  ==========  =======  =========================  ============================================
 
 2 Records
@@ -44,4 +48,5 @@ S3    ff46f86     fitzroy  mutants                    PASS, 26 of 30 and 17 of 2
 * ``r1_first_placement.rst``: R1 and R2, the top's scan chains.
 * ``r3_block_buffers.rst``: R3 and R4, the choice of ``BLOCK_BUFFERS``.
 * ``r5_lane_utilization.rst``: R5, the lane's starting utilization.
-* ``s1_bench.rst``: S1, S2 and E1.
+* ``s1_bench.rst``: S1 to S3 and E1.
+* ``l1_lane_signoff.rst``: L1, the lane routed and signed off.

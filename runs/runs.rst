@@ -30,7 +30,9 @@ L1    ba0a788     lane     grt      0 ps   +84.7 ps     0      +15.0 ps  0      
 L1    ba0a788     lane     route    0 ps   +92.4 ps     0      +8.3 ps   0         0      138.2 x 79.9
 ====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
 
-The sign-off command's runs are listed below.
+The sign-off command's runs are listed below. ``runs/signoff.csv`` is
+written by the command's ``--record`` option, and its record check compares
+later runs with it.
 
 ====  ==========  =======  =========================  ============================================
 Run   Commit      Level    Checks                     Result

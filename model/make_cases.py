@@ -67,6 +67,15 @@ def workload_block(rng):
     return block
 
 
+def tail_block(rng):
+    # The size-10 coefficient at position 63 ends the block with a 26-bit
+    # symbol and no EOB.
+    block = [0] * 64
+    place(block, rng, rng.sample(range(1, 15), rng.randint(4, 10)), 6)
+    block[model.ZIGZAG[63]] = rng.choice([-1, 1]) * rng.randint(512, 1023)
+    return block
+
+
 EXTREME_AC = [1023, -1023, 1, -1, 3, -3, 511, -700]
 EXTREME_DC = [2047, -2048, -1, 1, 63, -64, -65, 64, 1500, -1900]
 
@@ -95,6 +104,9 @@ def make_mcus(config, rng, style):
             elif style == "extreme":
                 block = extreme_block(rng)
                 levels[component] = rng.choice(EXTREME_DC)
+            elif style == "tail":
+                block = tail_block(rng)
+                levels[component] = max(-1800, min(1800, levels[component] + rng.randint(-300, 300)))
             else:
                 block = mixed_block(rng)
                 levels[component] = max(-1800, min(1800, levels[component] + rng.randint(-300, 300)))
@@ -102,6 +114,8 @@ def make_mcus(config, rng, style):
             blocks.append(block)
         mcus.append(blocks)
     avoid_half_steps(config, mcus)
+    if style == "tail":
+        shape_tails(config, mcus, rng)
     return mcus
 
 
@@ -117,6 +131,38 @@ def avoid_half_steps(config, mcus):
                 if model.wrap12(block[0] - predictors[component]) == -2048:
                     block[0] = model.wrap12(block[0] + 1)
                 predictors[component] = block[0]
+
+
+def interval_tail(config, mcus, interval):
+    """Padding bits and byte length, marker included, of one interval."""
+    codes = [model.canonical_codes(*table) for table in model.INPUT_TABLES]
+    components = model.mcu_components(config.layout)
+    writer = model.BitWriter()
+    predictors = [0, 0, 0]
+    for mcu in config.interval_mcus(interval):
+        for index, block in enumerate(mcus[mcu]):
+            component = components[index]
+            table_class = model.component_class(component)
+            difference = model.wrap12(block[0] - predictors[component])
+            predictors[component] = block[0]
+            model.encode_block(writer, block, difference, codes[table_class], codes[2 + table_class])
+    padding = (8 - writer.count) % 8
+    return padding, len(writer.flush()) + 2
+
+
+def shape_tails(config, mcus, rng):
+    # An interval length of 1 modulo 8 puts the marker's 0xFF in byte 7 of
+    # a FIFO word. One padding bit or more leaves 27 bits after the start of
+    # the last symbol, which the decoder then takes before the marker's code.
+    for interval in range(config.interval_count):
+        last_block = mcus[config.interval_mcus(interval)[-1]][-1]
+        for _ in range(1000):
+            padding, length = interval_tail(config, mcus, interval)
+            if padding and length % 8 == 1:
+                break
+            place(last_block, rng, rng.sample(range(1, 15), 2), 6)
+        else:
+            raise ValueError("no tail shape found for interval %d" % interval)
 
 
 # --------------------------------------------------------------------------
@@ -201,6 +247,27 @@ def histogram_saturate(rng):
 
 
 # --------------------------------------------------------------------------
+# Chunk sizes
+# --------------------------------------------------------------------------
+
+TAIL_CHUNK_BYTES = 17
+
+
+def tail_sizes(intervals):
+    # A last chunk of 17 bytes carries the marker's code alone in its last
+    # beat.
+    sizes = []
+    for segment in intervals:
+        head = len(segment) - TAIL_CHUNK_BYTES
+        assert head >= 0
+        sizes += [model.CHUNK_BYTES] * (head // model.CHUNK_BYTES)
+        if head % model.CHUNK_BYTES:
+            sizes.append(head % model.CHUNK_BYTES)
+        sizes.append(TAIL_CHUNK_BYTES)
+    return iter(sizes).__next__
+
+
+# --------------------------------------------------------------------------
 # Case list
 # --------------------------------------------------------------------------
 
@@ -246,7 +313,7 @@ CASES = [
          chunking="random"),
     Case("transform7",  117, layout=2, transform=7, width=5, height=2, restart=2, out_restart=1,
          chunking="random"),
-    Case("no_restart",  120, layout=1, transform=3, width=9, height=5, restart=0, out_restart=10),
+    Case("no_restart",  120, layout=1, transform=3, width=6, height=4, restart=0, out_restart=10),
     Case("intervals_5", 121, layout=2, transform=6, width=7, height=3, restart=5, out_restart=8,
          chunking="random"),
     Case("intervals_6", 122, layout=4, transform=1, width=4, height=3, restart=2, out_restart=3,
@@ -256,7 +323,9 @@ CASES = [
     Case("grey",        124, layout=0, transform=2, width=10, height=6, restart=6, out_restart=16,
          chunking="random"),
     Case("pass2_short", 125, layout=4, transform=7, width=4, height=3, restart=2, out_restart=1),
-    Case("pass2_long",  126, layout=2, transform=5, width=6, height=7, restart=6, out_restart=8),
+    Case("pass2_long",  126, layout=2, transform=5, width=6, height=5, restart=6, out_restart=8),
+    Case("split_marker", 134, layout=0, transform=3, width=20, height=1, restart=2, out_restart=12,
+         blocks="tail", chunking="tail"),
     Case("saturate",    127, layout=1, transform=5, width=4, height=3, restart=3, out_restart=10,
          blocks="extreme", ratios="saturate"),
     Case("error_decode", 128, layout=1, transform=0, width=4, height=3, restart=2, out_restart=10,
@@ -315,6 +384,8 @@ class CaseData:
         sizes = None
         if case.chunking == "random":
             sizes = lambda: rng.choice((rng.randint(1, 32), rng.randint(1, 256)))
+        elif case.chunking == "tail":
+            sizes = tail_sizes(intervals)
         self.chunks = model.interleave_chunks(intervals, sizes)
         if case.misroute:
             self.chunks = misroute(config, self.chunks, *case.misroute)

@@ -404,6 +404,7 @@ module fitzroy_tb;
   bit      axil_in_reset  = 1'b0;
   int      driver_epoch   = 0;
   int      bits_in_gap    = 0;
+  int      bits_in_hold   = 0;
   int      coef_in_gap    = 0;
   int      bits_out_gap   = 0;
   int      coef_out_gap   = 0;
@@ -493,6 +494,10 @@ module fitzroy_tb;
         phase_flagged = 1'b1;
       end else if (phase == PHASE_PASS1 && coef_in_tready !== 1'b0) begin
         fail("coef_in_tready is 1 in pass 1");
+        phase_flagged = 1'b1;
+      end else if (phase == PHASE_PASS1 && bits_out_tvalid === 1'b1 && bits_in_space !== 4'b0) begin
+        fail($sformatf("bits_in_space is %b with the DHT packet offered, when every lane has ended its intervals",
+                       bits_in_space));
         phase_flagged = 1'b1;
       end else if (phase == PHASE_PASS2 && {bits_in_tready, coef_out_tvalid} !== 2'b0) begin
         fail("bits_in_tready or coef_out_tvalid is 1 in pass 2");
@@ -1068,6 +1073,7 @@ module fitzroy_tb;
     int offered = 0;
     int started = 0;
     int beats;
+    int held    = 0;
     bit fire    = 1'b0;
 
     bits_in_sent     = 0;
@@ -1111,11 +1117,17 @@ module fitzroy_tb;
             started += 1;
             beat     = chunk_first[chunk];
             offered  = 0;
+            held     = 0;
           end
         end
       end
 
-      if (chunk >= 0 && !bits_in_tvalid && (gap == 0 || beat == chunk_first[chunk] || $urandom_range(99) >= gap)) begin
+      // A held last beat lets the lane decode everything before it first.
+      if (chunk >= 0 && !bits_in_tvalid && beat == chunk_last[chunk] && beat != chunk_first[chunk] &&
+          held < bits_in_hold) begin
+        held += 1;
+      end else if (chunk >= 0 && !bits_in_tvalid &&
+                   (gap == 0 || beat == chunk_first[chunk] || $urandom_range(99) >= gap)) begin
         bits_in_tdata  = bits_in_words[beat][127:0];
         bits_in_tkeep  = bits_in_words[beat][143:128];
         bits_in_tdest  = bits_in_words[beat][145:144];
@@ -1571,6 +1583,38 @@ module fitzroy_tb;
     core_wait(64);
   endtask
 
+  // A register reset between jobs clears the counters and ERROR that the
+  // last job left, and aborts nothing.
+  task automatic reset_registers_idle();
+    logic [31:0] build;
+    logic [31:0] status;
+
+    reg_read(REG_BUILD_CYCLES, build);
+    if (build == 0) begin
+      fail("BUILD_CYCLES is 0 before the register reset between jobs");
+    end
+
+    // Assertion
+    axi_drain();
+    cfg_tick();
+    rst_cfg_n = 1'b0;
+    repeat (3) cfg_tick();
+    axil_in_reset = 1'b1;
+    repeat (4) cfg_tick();
+
+    // Release
+    cfg_tick();
+    axil_in_reset = 1'b0;
+    rst_cfg_n     = 1'b1;
+    repeat (3) cfg_tick();
+    check_reset_values("after a register reset between jobs");
+    reg_read(REG_STATUS, status);
+    if (status !== 32'h0) begin
+      fail($sformatf("STATUS is 0x%08h after a register reset with no pass running", status));
+    end
+    $display("case %s: register reset between jobs checked at cycle %0d", case_name, core_cycle);
+  endtask
+
   // ==========================================================================
   // Register checks
   // ==========================================================================
@@ -1650,6 +1694,10 @@ module fitzroy_tb;
   localparam int MODE_RESET_CFG  = 3;
   localparam int MODE_CONFIG     = 4;
   localparam int MODE_TABLES     = 5;
+  localparam int MODE_HELD_TAIL  = 6;
+
+  // A lane needs about 45 cycles to decode up to a held last beat.
+  localparam int TAIL_HOLD_CYCLES = 64;
 
   string plan_cases [$];
   int    plan_modes [$];
@@ -1671,12 +1719,17 @@ module fitzroy_tb;
       end
       interrupt_by_reset(mode == MODE_RESET_CORE);
     end
+    bits_in_hold = (mode == MODE_HELD_TAIL) ? TAIL_HOLD_CYCLES : 0;
     case (case_kind)
       KIND_FULL:  run_full_job(mode == MODE_FIGURES, mode == MODE_TABLES);
       KIND_ERROR: run_error_job();
       KIND_BUILD: run_build_job();
       default:    stop_bench($sformatf("case %s has unknown kind %0d", name, case_kind));
     endcase
+    bits_in_hold = 0;
+    if (mode == MODE_RESET_CFG) begin
+      reset_registers_idle();
+    end
     jobs_run += 1;
   endtask
 
@@ -1735,6 +1788,7 @@ module fitzroy_tb;
         plan("intervals_5");
         plan("intervals_6");
         plan("intervals_7");
+        plan("split_marker", MODE_HELD_TAIL);
       end
       "tables": begin
         plan("tables_one");

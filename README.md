@@ -38,7 +38,7 @@ with the floorplan and scan checks, and the lane's equivalence proof.
 
 Open, each with its reason in signoff/pending or runs/:
 
-* seven surviving mutants, which pass the bars but are to get better tests (S3);
+* three surviving mutants that no input reaches, argued in S4 but not proved;
 * the top's own cell count, over the specification's 36,000 (R1);
 * clock trees, hold repair, routing, GDS, extraction and the full sign-off
   run at both levels, with IR drop, correlation and stage margins;

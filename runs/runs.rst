@@ -42,7 +42,7 @@ S2    1eef503     fitzroy  mutants                    ERROR, the bench fails on 
 E1    1eef503     both     early, on the placed DEF   PARTIAL (sdc, constrained, exceptions, taps pass)
 S3    ff46f86     fitzroy  mutants                    PASS, 26 of 30 and 17 of 20 caught, 7 survivors
 L1    ba0a788     lane     all, with --record         SIGNOFF PASS, setup +98.0 ps, hold +8.0 ps, IR 0.88%
-S4    5108a9d    fitzroy  mutants                    PASS, 3 survivors that no input reaches
+S4    5108a9d     fitzroy  mutants                    PASS, 3 survivors that no input reaches
 ====  ==========  =======  =========================  ============================================
 
 2 Records

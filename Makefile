@@ -26,6 +26,7 @@ SIGNOFF_SDC := /opt/signoff/sdc.tcl
 LIB_TCL     := flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl
 TECH        := $(BUILD)/tech/tech.tcl
 LANE_VIEWS  := $(BUILD)/lane/views/lane_SS.lib
+LANE_LIBS   := $(BUILD)/lane/views/lane_SS.lib $(BUILD)/lane/views/lane_FF.lib
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -158,6 +159,40 @@ $(BUILD)/fitzroy/place/inputs.sha: $(BUILD)/fitzroy/pdn/fitzroy.odb FORCE
 $(BUILD)/fitzroy/place/fitzroy.odb: $(BUILD)/fitzroy/place/inputs.sha
 	$(call layout,flow/fitzroy/place.tcl,$(@D)/place.log)
 
+$(BUILD)/fitzroy/cts/inputs.sha: $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_VIEWS) FORCE
+	$(call stamp,flow/fitzroy/cts.tcl tools/layout_hooks.tcl tools/top_hooks.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(SIGNOFF_SDC) $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_LIBS))
+
+$(BUILD)/fitzroy/cts/fitzroy.odb: $(BUILD)/fitzroy/cts/inputs.sha
+	$(call layout,flow/fitzroy/cts.tcl,$(@D)/cts.log)
+
+# As at the lane, global and detailed routing are one step that stops at
+# global routing unless that is clean, with its database in grt/.
+$(BUILD)/fitzroy/route/inputs.sha: $(BUILD)/fitzroy/cts/fitzroy.odb FORCE
+	$(call stamp,flow/fitzroy/route.tcl tools/top_hooks.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(SIGNOFF_SDC) $(BUILD)/fitzroy/cts/fitzroy.odb $(LANE_LIBS))
+
+$(BUILD)/fitzroy/route/fitzroy.odb: $(BUILD)/fitzroy/route/inputs.sha
+	$(call layout,flow/fitzroy/route.tcl,$(@D)/route.log)
+
+$(BUILD)/fitzroy/final/inputs.sha: $(BUILD)/fitzroy/route/fitzroy.odb FORCE
+	$(call stamp,flow/fitzroy/finish.tcl tools/top_hooks.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(SIGNOFF_SDC) $(BUILD)/fitzroy/route/fitzroy.odb $(LANE_LIBS))
+
+$(BUILD)/fitzroy/final/fitzroy.odb: $(BUILD)/fitzroy/final/inputs.sha
+	$(call layout,flow/fitzroy/finish.tcl,$(@D)/finish.log)
+
+# The top's GDS merges the cells' layouts and the lane's GDS into the final
+# DEF. The lane's abstract counts among the LEFs, so that the DEF can place
+# it, and its GDS then fills the four copies. The SRAMs stay empty.
+$(BUILD)/fitzroy/final/fitzroy.gds: $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/lane/final/lane.gds
+	folder=$$(realpath $(@D)) && \
+	lefs=$$(echo 'source $(TECH); puts [concat $$tech(tech_lef) $$tech(cell_lefs) $$tech(macro_lefs)]' | tclsh) && \
+	layouts=$$(echo 'source $(TECH); puts $$tech(cell_gds)' | tclsh) && \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $$folder/fitzroy.lyt --lef-files $$lefs $$(realpath $(BUILD)/lane/views/lane.lef) --reference-dir $$folder && \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fitzroy -rd in_def=$$folder/fitzroy.def \
+	    -rd in_files="$$layouts $$(realpath $(BUILD)/lane/final/lane.gds)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$$folder/fitzroy.lyt -rd out_file=$$folder/fitzroy.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $$folder/gds.log 2>&1 || { tail $$folder/gds.log; exit 1; }
+
 # --------------------------------------------------------------------------
 # Pictures
 # --------------------------------------------------------------------------
@@ -202,7 +237,7 @@ $(BUILD)/fitzroy/place/checks.pass: $(BUILD)/fitzroy/place/checks.sha
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: synth-lane synth-fitzroy place-lane route-lane final-lane place-fitzroy ci-flow eqcheck-lane early
+.PHONY: synth-lane synth-fitzroy place-lane route-lane final-lane place-fitzroy route-fitzroy final-fitzroy ci-flow eqcheck-lane early
 
 synth-lane: $(BUILD)/lane/synth/lane.v
 	@grep -h 'FLOW-040' $(BUILD)/lane/synth/synth.log
@@ -221,6 +256,12 @@ final-lane: $(BUILD)/lane/final/lane.gds $(LANE_VIEWS)
 
 place-fitzroy: $(BUILD)/fitzroy/place/fitzroy.odb $(BUILD)/fitzroy/place/fitzroy.png
 	@cat $(BUILD)/fitzroy/place/summary.rpt
+
+route-fitzroy: $(BUILD)/fitzroy/route/fitzroy.odb
+	@cat $(BUILD)/fitzroy/route/summary.rpt
+
+final-fitzroy: $(BUILD)/fitzroy/final/fitzroy.gds
+	@cat $(BUILD)/fitzroy/final/summary.rpt
 
 # The lane through global placement, held to its constraints, macros and
 # supplies.
@@ -243,13 +284,24 @@ early: $(BUILD)/lane/place/lane.odb $(BUILD)/fitzroy/place/fitzroy.odb
 # netlist is proved equal to the RTL, and the early sign-off run holds each
 # level's constraints: the lane on its placed DEF, the top on its netlist.
 # The top's run reads the lane's views, which come from the routed lane.
-.PHONY: ci ci-bench ci-early
+# The two bench runs and the layout run side by side, each on its own
+# cores.
+.PHONY: ci ci-bench-lane ci-bench-fitzroy ci-layout ci-early
 
-ci: model-check ci-bench ci-flow eqcheck-lane ci-early
+ci:
+	$(MAKE) -j 3 ci-bench-lane ci-bench-fitzroy ci-layout
 
-ci-bench:
+ci-bench-lane:
 	signoff run signoff/lane.toml --only lock,design,bench,mutants
+
+ci-bench-fitzroy:
 	signoff run signoff/fitzroy.toml --only lock,design,bench,mutants
+
+ci-layout:
+	$(MAKE) model-check
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck-lane
+	$(MAKE) ci-early
 
 ci-early: $(BUILD)/lane/place/lane.odb $(BUILD)/lane/views/lane_SS.lib $(BUILD)/fitzroy/synth/fitzroy.v
 	signoff run signoff/lane.toml --early $(BUILD)/lane/place/lane.def
@@ -261,8 +313,13 @@ ci-early: $(BUILD)/lane/place/lane.odb $(BUILD)/lane/views/lane_SS.lib $(BUILD)/
 
 # runs/images holds reduced copies of the layout pictures, made here.
 .PHONY: pictures
-pictures: $(BUILD)/lane/place/lane.png $(BUILD)/fitzroy/place/fitzroy.png
+$(BUILD)/lane/final/lane.png: $(BUILD)/lane/final/lane.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(@D)/lane.def PNG=$@ BLOCK_LEFS= \
+	    openroad -gui -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+
+pictures: $(BUILD)/lane/place/lane.png $(BUILD)/fitzroy/place/fitzroy.png $(BUILD)/lane/final/lane.png
 	mkdir -p runs/images
+	convert $(BUILD)/lane/final/lane.png -resize 600x600 runs/images/lane_final.png
 	convert $(BUILD)/fitzroy/place/fitzroy.png -resize 480x480 runs/images/fitzroy_place.png
 	convert $(BUILD)/lane/place/lane.png -resize 600x600 runs/images/lane_place.png
 

@@ -28,6 +28,9 @@ R5    c58e69f     fitzroy  place    0 ps   +116.3 ps    0      -11.9 ps  not run
 L1    ba0a788     lane     cts      0 ps   +81.9 ps     0      +10.0 ps  -         -      138.2 x 79.9
 L1    ba0a788     lane     grt      0 ps   +84.7 ps     0      +15.0 ps  0         -      138.2 x 79.9
 L1    ba0a788     lane     route    0 ps   +92.4 ps     0      +8.3 ps   0         0      138.2 x 79.9
+T1    f50df8b     fitzroy  cts      0 ps   +84.7 ps     0      +10.0 ps  -         -      312.8 x 352.1
+T1    f50df8b     fitzroy  grt      0 ps   +44.4 ps     0      +4.7 ps   0         -      312.8 x 352.1
+T1    f50df8b     fitzroy  route    0 ps   +68.3 ps     0      +11.8 ps  0         698    312.8 x 352.1
 ====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
 
 The sign-off command's runs are listed below. ``runs/signoff.csv`` is
@@ -54,3 +57,4 @@ S4    5108a9d     fitzroy  mutants                    PASS, 3 survivors that no 
 * ``s1_bench.rst``: S1 to S3 and E1.
 * ``l1_lane_signoff.rst``: L1, the lane routed and signed off.
 * ``s4_survivors.rst``: S4, tests for the surviving mutants.
+* ``t1_top_route.rst``: T1, the top through clock tree and routing.

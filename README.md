@@ -8,11 +8,12 @@ and a top level with 34 SRAM macros in an L-shaped outline.
 
 ![Placed top level](runs/images/fitzroy_place.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-placement exist at both levels. Clock trees, routing, GDS and the full
-sign-off run are still open. The figures below come from commit
-`c58e69f` and the runs named beside them, which are recorded in
-[runs/](runs/runs.rst).
+The design is **not signed off**. The lane partition passed its first whole
+sign-off run (SIGNOFF PASS, run L1 at commit `ba0a788`). The top level is
+routed, and its first whole sign-off run is still open, with detailed-routing
+violations left (run T1). The placement figures below come from commit
+`c58e69f` and the bench figures from the runs named beside them, which are
+recorded in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -26,22 +27,30 @@ sign-off run are still open. The figures below come from commit
 | Channels between lanes | at most 12 um | 10.8 um | R5 |
 | SLVT share of cells, each level | at most 32% | 0% | R5 |
 | Scan chains | at most 300 flops | lane 243, top 268 | R5 |
-| Static IR drop, lane and top | 1.0% and 2.0% | not run | |
+| Lane after routing: setup at SS, hold at FF (extracted) | 0 or better | +98.0 ps, +8.0 ps | L1 |
+| Static IR drop, lane and top | 1.0% and 2.0% | lane 0.88%, top open | L1 |
 | Parasitic correlation, stage margins | see doc/plan.rst | not run | |
-| Mutants caught | 85% of 30, 70% of 20 in control | 87% (26), 85% (17) | S3 |
-| Sign-off at every level | SIGNOFF PASS | not run in full | |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | S4 |
+| Mutants caught, lane's draw | 85% of 30, 70% of 20 in control | 86.7%, 95% | L1 |
+| Sign-off at every level | SIGNOFF PASS | lane PASS, top open | L1, T1 |
 
 Closed so far: the specification and review table (doc/), the reference
 model and its cases, the full RTL at both levels, the testbench with both
 figures, synthesis and placement of both levels on the planned floorplan
-with the floorplan and scan checks, and the lane's equivalence proof.
+with the floorplan and scan checks, the lane's equivalence proof, the scan
+shift simulation of every chain and the four-state reset check, and the
+lane's routed database, GDS, views and whole sign-off run.
 
 Open, each with its reason in signoff/pending or runs/:
 
 * three surviving mutants that no input reaches, argued in S4 but not proved;
 * the top's own cell count, over the specification's 36,000 (R1);
-* clock trees, hold repair, routing, GDS, extraction and the full sign-off
-  run at both levels, with IR drop, correlation and stage margins;
+* the top's first whole sign-off run, its detailed-routing violations
+  (about 670 at T1) and its IR drop;
+* flat timing across the hierarchy, parasitic correlation and stage
+  margins, which no script measures yet;
+* five surviving mutants of the lane's own draw, which are to get better
+  tests;
 * coverage, which joins CI at RTL freeze.
 
 ## Building and testing

@@ -237,7 +237,7 @@ $(BUILD)/fitzroy/place/checks.pass: $(BUILD)/fitzroy/place/checks.sha
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: synth-lane synth-fitzroy place-lane route-lane final-lane place-fitzroy route-fitzroy final-fitzroy ci-flow eqcheck-lane early
+.PHONY: synth-lane synth-fitzroy place-lane route-lane final-lane place-fitzroy route-fitzroy final-fitzroy ci-flow equivalence-lane early
 
 synth-lane: $(BUILD)/lane/synth/lane.v
 	@grep -h 'FLOW-040' $(BUILD)/lane/synth/synth.log
@@ -268,7 +268,7 @@ final-fitzroy: $(BUILD)/fitzroy/final/fitzroy.gds
 ci-flow: $(BUILD)/lane/place/checks.pass
 	@cat $<
 
-eqcheck-lane: $(BUILD)/lane/place/lane.odb
+equivalence-lane: $(BUILD)/lane/place/lane.odb
 	$(call equivalence,lane,$(BUILD)/lane/place/lane.v,$(BUILD)/lane/synth/stages,$(LANE_RTL),$$(realpath $(BUILD))/lane/equivalence)
 
 early: $(BUILD)/lane/place/lane.odb $(BUILD)/fitzroy/place/fitzroy.odb
@@ -300,7 +300,7 @@ ci-bench-fitzroy:
 ci-layout:
 	$(MAKE) model-check
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck-lane
+	$(MAKE) equivalence-lane
 	$(MAKE) ci-early
 
 ci-early: $(BUILD)/lane/place/lane.odb $(BUILD)/lane/views/lane_SS.lib $(BUILD)/fitzroy/synth/fitzroy.v

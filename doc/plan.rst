@@ -36,18 +36,18 @@ encode, and the output assembler joins the intervals with restart markers.
 
 The lane units are listed below in data-flow order.
 
-=========================  ================================  ==================  ==========================
-Unit                       Function                          Memory              Rate
-=========================  ================================  ==================  ==========================
-input FIFO                 interval bytes from the parser    64x64 register file 4 bytes per cycle in
-front end                  unstuffing, marker, 64-bit window                     ahead of the decoder
-Huffman decoder            2 DC and 2 AC tables              128x64 SRAM         1 symbol per 3 cycles
-requantizer, transform     12x14 multiply, transpose, sign   64x28 SRAM          1 coefficient per cycle
-block buffers              ``BLOCK_BUFFERS`` x 64 x 16 bits  flops
-symbolizer                 run/size symbols, histograms      256x64 SRAM         1 count per 2 cycles (pass 1)
-encoder and packer         code lookup, packing, stuffing    256x64 SRAM         1 symbol per cycle (pass 2)
-output FIFO                interval bytes to the assembler   64x64 register file 4 bytes per cycle out
-=========================  ================================  ==================  ==========================
+=========================  ==================================  ====================  ========================
+Unit                       Function                            Memory                Rate
+=========================  ==================================  ====================  ========================
+input FIFO                 interval bytes from the parser      64x64 register file   4 bytes per cycle in
+front end                  unstuffing, marker, 64-bit window                         ahead of the decoder
+Huffman decoder            2 DC and 2 AC tables                128x64 SRAM           1 symbol per 3 cycles
+requantizer, transform     12x14 multiply, transpose, sign     64x28 SRAM            1 coefficient per cycle
+block buffers              ``BLOCK_BUFFERS`` x 64 x 16 bits    flops
+symbolizer                 run/size symbols, histograms        256x64 SRAM           1 count per 2 cycles
+encoder and packer         code lookup, packing, stuffing      256x64 SRAM           1 symbol per cycle
+output FIFO                interval bytes to the assembler     64x64 register file   4 bytes per cycle out
+=========================  ==================================  ====================  ========================
 
 The decoder loop takes three cycles and every symbol goes round it once.
 Cycle 1 aligns the 64-bit window by the bits consumed. Cycle 2 compares the
@@ -89,17 +89,17 @@ quarter and, at up to 16 bytes a block, the lane's 512-byte output FIFO.
 
 The top units are listed below.
 
-=================  =========================================================  ===============
-Unit               Function                                                   Memory
-=================  =========================================================  ===============
-parser             steers chunks to the lanes, checks each interval's marker
-crossbar           four lane ports to eight tile banks by slot rotation       8 x 256x128
-tile reader        sends closed quarters in rotated MCU order                 256x64 bitmaps
-coefficient dealer writes output intervals into the lanes' quarters
-table builder      merges histograms, builds four tables, DHT packet          256x64 scratch
-output assembler   DHT packet, lane intervals with RST markers, EOI
-registers          AXI4-Lite slave, table access, interrupt (``clk_cfg``)
-=================  =========================================================  ===============
+====================  =========================================================  ===============
+Unit                  Function                                                   Memory
+====================  =========================================================  ===============
+parser                steers chunks to the lanes, checks each interval's marker
+crossbar              four lane ports to eight tile banks by slot rotation       8 x 256x128
+tile reader           sends closed quarters in rotated MCU order                 256x64 bitmaps
+coefficient dealer    writes output intervals into the lanes' quarters
+table builder         merges histograms, builds four tables, DHT packet          256x64 scratch
+output assembler      DHT packet, lane intervals with RST markers, EOI
+registers             AXI4-Lite slave, table access, interrupt (``clk_cfg``)
+====================  =========================================================  ===============
 
 Each tile bank holds one row of 8 coefficients for each of 256 block slots,
 so bank b holds row b of every block. Each lane owns a quarter of each of the
@@ -155,12 +155,12 @@ views. The kit's timing views are typical only, so timing derates them by
 ==================  =================  ===============  ========  =====  ==========
 Memory              Macro              Size (um)        Per lane  Top    Power each
 ==================  =================  ===============  ========  =====  ==========
-input, output FIFO  fakeregfile_64x64  8.36 x 28.0     2                 1 mW
-decode table        fakeram7_128x64    16.72 x 21.6    1                 2 mW
-ratios              fakeram7_64x28     14.63 x 6.0     1                 1 mW
-encode, histogram   fakeram_256x64     16.72 x 42.0    2                 2 mW
-tile banks          fakeram_256x128    16.72 x 84.0              8      3 mW
-bitmaps, scratch    fakeram_256x64     16.72 x 42.0              2      2 mW
+input, output FIFO  fakeregfile_64x64  8.36 x 28.0      2                1 mW
+decode table        fakeram7_128x64    16.72 x 21.6     1                2 mW
+ratios              fakeram7_64x28     14.63 x 6.0      1                1 mW
+encode, histogram   fakeram_256x64     16.72 x 42.0     2                2 mW
+tile banks          fakeram_256x128    16.72 x 84.0               8      3 mW
+bitmaps, scratch    fakeram_256x64     16.72 x 42.0               2      2 mW
 ==================  =================  ===============  ========  =====  ==========
 
 The lane's macros take 2,321 um2 and the top's 12,640 um2.

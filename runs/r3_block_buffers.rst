@@ -2,9 +2,9 @@
 .. r3_block_buffers.rst : choice of the block buffer count
 .. ==========================================================================
 
-==========================================
+===========================================
 R3 and R4: choice of the block buffer count
-==========================================
+===========================================
 
 The lane was synthesized at each allowed ``BLOCK_BUFFERS``, and the
 workload was run at each count by ``tests/block_buffers.sh``, since the

@@ -2,9 +2,9 @@
 .. t1_top_route.rst : the top through clock tree and routing
 .. ==========================================================================
 
-=========================================
+==========================================
 T1: the top through clock tree and routing
-=========================================
+==========================================
 
 T1 took the top of R5 through the clock trees, routing, fill and the GDS
 merge with the four routed lanes of L1. The stages are listed below, with

@@ -46,6 +46,7 @@ E1    1eef503     both     early, on the placed DEF   PARTIAL (sdc, constrained,
 S3    ff46f86     fitzroy  mutants                    PASS, 26 of 30 and 17 of 20 caught, 7 survivors
 L1    ba0a788     lane     all, with --record         SIGNOFF PASS, setup +98.0 ps, hold +8.0 ps, IR 0.88%
 S4    5108a9d     fitzroy  mutants                    PASS, 3 survivors that no input reaches
+T1    f50df8b     fitzroy  all                        FAIL: crossings, routing, ir, drc, lvs, slack, electrical, record
 ====  ==========  =======  =========================  ============================================
 
 2 Records

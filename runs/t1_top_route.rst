@@ -31,16 +31,40 @@ end-of-line keep-out            35
 others                          19
 ==============================  =====
 
-Most lie on M4 (302) and M5 (325). The shorts join west-edge coefficient
-stream pins to the VDD and VSS straps, for example::
+Most lie on M4 (302) and M5 (325), and 600 of them are port pins that the
+floorplan placed 0.042 um from the notch's edge, which the sign-off command
+does not count.
 
-    violation type: Short
-        srcs: net:coef_out_tdata[132] net:VDD
+The whole sign-off run on this database (about 48 minutes) gave SIGNOFF
+FAIL: 22 checks pass, among them levels (the lane's run L1 is on the same
+GDS and RTL), and eight fail::
 
-The pins of the coefficient streams were placed on tracks that the power
-grid's straps also use at the die edge, so the fix is in the floorplan: keep
-the pin placement off the strap tracks, or end the straps short of the
-edge. The top's whole sign-off run on this database was started but its
-verdict is not recorded here. Its misses stand in ``signoff/pending``.
+    drop/VDD: 3.474 % (at most 2), 24.3 mV at u_hub.u_bitmap.u_bank.u_macro
+    shorts: 6 shorts: VDD to coef_in_tdata[11] ..., VSS to cfg_araddr[2] ...
+    output_setup/shift/SS: -0.54428 ns, rst_core_n to bits_in_space[0]
+    hold/shift/SS: -0.012756 ns, rst_cfg_n to u_reset.u_cfg_sync.stage1_n
+
+The causes, each with the fix that follows:
+
+* crossings: synthesis built the reset synchronizer's test bypass mux as an
+  OA222 with a consensus term, so the raw ``rst_core_n`` still reaches the
+  core reset net under ``test_mode`` 0. The mux must be kept as a mux cell.
+* ir: the M9 straps (21.6 um per net) do not line up with the 50 um bump
+  array, so 10 VDD and 7 VSS bumps feed nothing. The strap pitch must follow
+  the bumps.
+* routing, drc, lvs: 85 router violations, 6 shorts of west-edge coefficient
+  pins and south-edge register pins to the straps, and a cluster in the
+  crossbar channel near (83, 128) um. Pins must keep off the strap tracks.
+* slack, shift mode: the combinational path from ``rst_core_n`` through the
+  reset bypass to ``bits_in_space`` gets half a period at each end, and the
+  shift constraints lack the reset hold exception of the function-mode file.
+* electrical: the 128 lane ``scan_out`` ports have no buffer, because the
+  2.16 um strip beside the lanes has no rows, and 16 pins are up to 16 ps over
+  the 320 ps slew limit at SS.
+* record: no row until a run passes.
+
+Function-mode timing is met at every corner in the sign-off run: setup
++79 ps at SS, hold +10.7 ps at FF, clock skew 74 ps, port skew 62 ps, power
+150.7 mW. Every miss stands in ``signoff/pending``.
 
 Not run: flat timing, correlation and stage margins.

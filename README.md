@@ -10,8 +10,8 @@ and a top level with 34 SRAM macros in an L-shaped outline.
 
 The design is **not signed off**. The lane partition passed its first whole
 sign-off run (SIGNOFF PASS, run L1 at commit `ba0a788`). The top level is
-routed, and its first whole sign-off run is still open, with detailed-routing
-violations left (run T1). The placement figures below come from commit
+routed and meets function-mode timing, but its first whole sign-off run
+failed on eight checks (run T1, listed in signoff/pending). The placement figures below come from commit
 `c58e69f` and the bench figures from the runs named beside them, which are
 recorded in [runs/](runs/runs.rst).
 
@@ -28,11 +28,11 @@ recorded in [runs/](runs/runs.rst).
 | SLVT share of cells, each level | at most 32% | 0% | R5 |
 | Scan chains | at most 300 flops | lane 243, top 268 | R5 |
 | Lane after routing: setup at SS, hold at FF (extracted) | 0 or better | +98.0 ps, +8.0 ps | L1 |
-| Static IR drop, lane and top | 1.0% and 2.0% | lane 0.88%, top open | L1 |
+| Static IR drop, lane and top | 1.0% and 2.0% | lane 0.88%, top 3.52%, over | L1, T1 |
 | Parasitic correlation, stage margins | see doc/plan.rst | not run | |
 | Mutants caught, top's draw | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | S4 |
 | Mutants caught, lane's draw | 85% of 30, 70% of 20 in control | 86.7%, 95% | L1 |
-| Sign-off at every level | SIGNOFF PASS | lane PASS, top open | L1, T1 |
+| Sign-off at every level | SIGNOFF PASS | lane PASS, top FAIL | L1, T1 |
 
 Closed so far: the specification and review table (doc/), the reference
 model and its cases, the full RTL at both levels, the testbench with both
@@ -45,8 +45,9 @@ Open, each with its reason in signoff/pending or runs/:
 
 * three surviving mutants that no input reaches, argued in S4 but not proved;
 * the top's own cell count, over the specification's 36,000 (R1);
-* the top's first whole sign-off run, its detailed-routing violations
-  (about 670 at T1) and its IR drop;
+* the top's sign-off misses of T1: the reset bypass built as an AND-OR
+  cell, the strap pitch against the bumps, pins on strap tracks, the shift
+  constraints' reset paths and unbuffered lane scan outputs;
 * flat timing across the hierarchy, parasitic correlation and stage
   margins, which no script measures yet;
 * five surviving mutants of the lane's own draw, which are to get better

@@ -231,8 +231,11 @@ module lane #(
   assign input_pop        = (input_count != 2'd0) & dec_in_ready;
   assign input_count_next = input_count + {1'b0, input_push} - {1'b0, input_pop};
 
+  // A job starts with both entries empty. A word that came after the last
+  // interval of the job before was done, such as its ending marker held
+  // back in a later chunk, is never decoded.
   always_ff @(posedge clk_core) begin
-    if (stop) begin
+    if (stop || pass1_start_q) begin
       input_count <= 2'd0;
       in_ready    <= 1'b0;
     end else begin

@@ -11,6 +11,7 @@ module reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic functional;
 
   // Assertion and release both pass the two stages, so the domain enters
   // and leaves reset only on its own clock edges.
@@ -19,6 +20,22 @@ module reset_sync (
     stage2_n <= stage1_n;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+  // Test bypass
+  //
+  // The bypass mux is built from kit cells, because synthesis may add a
+  // consensus term that lets the raw reset reach the domain with test_mode
+  // at 0.
+  INVx1_ASAP7_75t_L u_functional (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional),
+    .B2 (stage2_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

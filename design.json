@@ -99,7 +99,8 @@
       "+test=intervals",
       "+test=tables",
       "+test=pass2",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=density"
     ],
     "timescale": "1ns/1ps"
   },

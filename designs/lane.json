@@ -88,7 +88,8 @@
       "+test=intervals",
       "+test=tables",
       "+test=pass2",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=density"
     ],
     "timescale": "1ns/1ps"
   },

@@ -444,6 +444,10 @@ def unstuff(segment):
 
 
 def decode_symbol(reader, tables, table):
+    # Data that ends where a symbol starts ends before the interval's last
+    # MCU, which is a marker error and not a failed match.
+    if reader.position >= reader.length:
+        raise TranscodeError(ERROR_MARKER)
     window = reader.peek(16)
     for length in range(1, 17):
         if tables.limits[table][length - 1] > window:

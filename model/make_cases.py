@@ -67,6 +67,23 @@ def workload_block(rng):
     return block
 
 
+def busy_block(rng):
+    # Every AC coefficient of size 1 gives the most symbols for the fewest
+    # bytes, so the lane decodes and encodes slowly and drains its FIFO
+    # slowly.
+    block = [0] * 64
+    place(block, rng, range(1, 64), 1)
+    return block
+
+
+def spare_block(rng):
+    # Two large coefficients give few symbols and many bytes a symbol.
+    block = [0] * 64
+    for index in rng.sample(range(1, 64), 2):
+        block[model.ZIGZAG[index]] = rng.choice([-1, 1]) * rng.randint(256, 1023)
+    return block
+
+
 def tail_block(rng):
     # The size-10 coefficient at position 63 ends the block with a 26-bit
     # symbol and no EOB.
@@ -95,10 +112,17 @@ def make_mcus(config, rng, style):
     components = model.mcu_components(config.layout)
     levels = [0, 0, 0]
     mcus = []
-    for _ in range(config.total_mcus):
+    for mcu in range(config.total_mcus):
         blocks = []
+        interval = mcu // config.restart if config.restart else 0
         for component in components:
-            if style == "workload":
+            if style == "density" and interval % model.LANES == 0:
+                block = busy_block(rng)
+                levels[component] = max(-600, min(600, levels[component] + rng.randint(-20, 20)))
+            elif style == "density":
+                block = spare_block(rng)
+                levels[component] = max(-1800, min(1800, levels[component] + rng.randint(-300, 300)))
+            elif style == "workload":
                 block = workload_block(rng)
                 levels[component] = max(-600, min(600, levels[component] + rng.randint(-40, 40)))
             elif style == "extreme":
@@ -230,6 +254,20 @@ def histogram_limit(rng):
     return histogram
 
 
+def histogram_fifteen(rng):
+    # Fifteen Fibonacci counts and the pseudo-symbol give a longest code of
+    # exactly 15 bits, which the length limit leaves alone.
+    histogram = [[0, 0] for _ in range(256)]
+    for symbol, value in zip(rng.sample(AC_SYMBOLS, 15), fibonacci(15)):
+        histogram[symbol][0] = value
+    for symbol in rng.sample(AC_SYMBOLS, 20):
+        histogram[symbol][1] = rng.randint(1, 1000)
+    for size in range(12):
+        histogram[16 * size + 15][0] = rng.randint(1, 50)
+        histogram[16 * size + 15][1] = rng.randint(1, 50)
+    return histogram
+
+
 def histogram_saturate(rng):
     histogram = [[0, 0] for _ in range(256)]
     for symbol in rng.sample(AC_SYMBOLS, 60):
@@ -268,13 +306,133 @@ def tail_sizes(intervals):
 
 
 # --------------------------------------------------------------------------
+# Faults and edits of the input scan
+# --------------------------------------------------------------------------
+
+class BitList:
+    """Interval bits before padding and byte stuffing."""
+
+    def __init__(self):
+        self.bits = []
+
+    def put(self, value, length):
+        for shift in range(length - 1, -1, -1):
+            self.bits.append((value >> shift) & 1)
+
+
+def pack_bits(bits):
+    writer = model.BitWriter()
+    for bit in bits:
+        writer.put(bit, 1)
+    return writer.flush()
+
+
+def interval_bits(config, mcus, interval, edit=None, starts=None):
+    """Bits of one interval. edit(block number, symbols) may change the AC
+    symbols of a block, given as (symbol, value, size). starts, a list, gets
+    the bit position of every symbol and the number of its MCU."""
+    codes = [model.canonical_codes(*table) for table in model.INPUT_TABLES]
+    components = model.mcu_components(config.layout)
+    writer = BitList()
+    predictors = [0, 0, 0]
+    number = 0
+    for mcu in config.interval_mcus(interval):
+        for index, block in enumerate(mcus[mcu]):
+            component = components[index]
+            table_class = model.component_class(component)
+            difference = model.wrap12(block[0] - predictors[component])
+            predictors[component] = block[0]
+            size = model.magnitude_size(difference)
+            if starts is not None:
+                starts.append((len(writer.bits), mcu))
+            writer.put(*codes[table_class][size])
+            writer.put(model.magnitude_bits(difference, size), size)
+            symbols = model.ac_symbols(block)
+            if edit:
+                symbols = edit(number, symbols)
+            for symbol, value, size in symbols:
+                if starts is not None:
+                    starts.append((len(writer.bits), mcu))
+                writer.put(*codes[2 + table_class][symbol])
+                writer.put(model.magnitude_bits(value, size), size)
+            number += 1
+    return writer.bits
+
+
+def early_marker(config, mcus, interval):
+    # The interval's last coefficient is 1023 at zigzag position 63, and the
+    # data stops at a byte boundary inside its ten magnitude bits, so the
+    # symbol needs bits from beyond the marker.
+    mcus[config.interval_mcus(interval)[-1]][-1][model.ZIGZAG[63]] = 1023
+    bits = interval_bits(config, mcus, interval)
+    cut = (len(bits) - 1) // 8 * 8
+    assert len(bits) - 10 < cut < len(bits)
+    return pack_bits(bits[:cut]) + model.interval_marker(config.interval_count, interval)
+
+
+def early_end(config, mcus, interval):
+    # The data stops at a byte boundary where a symbol of an earlier MCU
+    # starts, so the interval's last MCU is missing altogether.
+    starts = []
+    bits = interval_bits(config, mcus, interval, starts=starts)
+    last = config.interval_mcus(interval)[-1]
+    cuts = [start for start, mcu in starts if mcu != last and start > 0 and start % 8 == 0]
+    assert cuts, "no symbol of the interval starts at a byte boundary"
+    return pack_bits(bits[:cuts[-1]]) + model.interval_marker(config.interval_count, interval)
+
+
+def long_run(config, mcus, interval, block_number):
+    # The block's last coefficient sits at position 62, and a run of 2
+    # takes the place of its EOB.
+    def edit(number, symbols):
+        if number != block_number:
+            return symbols
+        return [entry for entry in symbols if entry[0] != 0x00] + [(0x21, 1, 1)]
+
+    block = [block for mcu in config.interval_mcus(interval) for block in mcus[mcu]][block_number]
+    block[model.ZIGZAG[62]] = 5
+    block[model.ZIGZAG[63]] = 0
+    bits = interval_bits(config, mcus, interval, edit)
+    return pack_bits(bits) + model.interval_marker(config.interval_count, interval)
+
+
+# Class 0 AC table in which the code of 0xFA decodes as 0x0B, a size of 11
+WIDE_SYMBOL = 0xFA
+
+
+def wide_tables():
+    bits, values = model.INPUT_TABLES[2]
+    values = [0x0B if value == WIDE_SYMBOL else value for value in values]
+    return model.INPUT_TABLES[:2] + [(bits, values)] + model.INPUT_TABLES[3:]
+
+
+def wide_symbol(config, mcus, interval, block_number):
+    # The code of 0xFA stands first among the block's AC symbols. Block
+    # number 0 of an interval is always of component 0.
+    def edit(number, symbols):
+        if number != block_number:
+            return symbols
+        return [(WIDE_SYMBOL, 1, 10)] + symbols
+
+    bits = interval_bits(config, mcus, interval, edit)
+    return pack_bits(bits) + model.interval_marker(config.interval_count, interval)
+
+
+def extra_chunk(chunks, lane):
+    # A chunk for the lane after its last interval, placed right after that
+    # interval's last chunk.
+    last = max(index for index, (owner, _) in enumerate(chunks) if owner == lane)
+    return chunks[:last + 1] + [(lane, bytes(range(14)) + bytes([0xFF, 0xD0]))] + chunks[last + 1:]
+
+
+# --------------------------------------------------------------------------
 # Case list
 # --------------------------------------------------------------------------
 
 class Case:
     def __init__(self, name, seed, layout=1, transform=0, width=4, height=3, restart=2,
                  out_restart=1, blocks="mixed", ratios="random", chunking="full",
-                 bad_block=None, misroute=None, histogram=None):
+                 bad_block=None, misroute=None, histogram=None, fault=None):
         self.name = name
         self.seed = seed
         self.config = model.JobConfig(layout, transform, width, height, restart, out_restart)
@@ -284,12 +442,13 @@ class Case:
         self.bad_block = bad_block
         self.misroute = misroute
         self.histogram = histogram
+        self.fault = fault
 
     @property
     def kind(self):
         if self.histogram:
             return KIND_BUILD
-        if self.bad_block or self.misroute:
+        if self.bad_block or self.misroute or self.fault:
             return KIND_ERROR
         return KIND_FULL
 
@@ -326,16 +485,30 @@ CASES = [
     Case("pass2_long",  126, layout=2, transform=5, width=6, height=5, restart=6, out_restart=8),
     Case("split_marker", 134, layout=0, transform=3, width=20, height=1, restart=2, out_restart=12,
          blocks="tail", chunking="tail"),
+    # Seed 172 leaves the code byte of the EOI alone in the last bits_out beat.
+    Case("density",     172, layout=1, transform=1, width=10, height=9, restart=10, out_restart=10,
+         blocks="density", ratios="gain"),
     Case("saturate",    127, layout=1, transform=5, width=4, height=3, restart=3, out_restart=10,
          blocks="extreme", ratios="saturate"),
     Case("error_decode", 128, layout=1, transform=0, width=4, height=3, restart=2, out_restart=10,
          bad_block=(5, 4)),
     Case("error_order", 129, layout=1, transform=0, width=4, height=2, restart=1, out_restart=10,
          misroute=(1, 2)),
+    Case("error_marker", 137, layout=1, transform=0, width=4, height=2, restart=1, out_restart=10,
+         fault=("marker", 2)),
+    Case("error_short", 142, layout=1, transform=0, width=8, height=2, restart=4, out_restart=10,
+         fault=("short", 2)),
+    Case("error_run",   138, layout=2, transform=0, width=4, height=2, restart=1, out_restart=8,
+         fault=("run", 5, 2)),
+    Case("error_size",  139, layout=1, transform=0, width=4, height=2, restart=1, out_restart=10,
+         blocks="workload", fault=("size", 3, 0)),
+    Case("error_extra", 140, layout=1, transform=0, width=4, height=3, restart=2, out_restart=10,
+         fault=("extra", 3)),
     Case("tables_one",      130, layout=4, width=1, height=1, restart=0, histogram="one"),
     Case("tables_two",      131, layout=4, width=1, height=1, restart=0, histogram="two"),
     Case("tables_limit",    132, layout=4, width=1, height=1, restart=0, histogram="limit"),
     Case("tables_saturate", 133, layout=4, width=1, height=1, restart=0, histogram="saturate"),
+    Case("tables_fifteen",  141, layout=4, width=1, height=1, restart=0, histogram="fifteen"),
 ]
 
 
@@ -351,7 +524,9 @@ class CaseData:
         assert 1 <= config.out_restart * model.blocks_per_mcu(config.out_layout) <= 32
 
         self.ratios = make_ratios(rng, case.ratios)
-        self.decode_words = model.decode_table_words(model.INPUT_TABLES)
+        fault = case.fault[0] if case.fault else None
+        input_tables = wide_tables() if fault == "size" else model.INPUT_TABLES
+        self.decode_words = model.decode_table_words(input_tables)
         writes = config.register_writes()
         writes += model.table_writes(model.TABLE_DECODE_VALUES, self.decode_words[0])
         writes += model.table_writes(model.TABLE_DECODE_LIMITS, self.decode_words[1])
@@ -373,6 +548,7 @@ class CaseData:
                 "two":      histogram_two,
                 "limit":    lambda: histogram_limit(rng),
                 "saturate": lambda: histogram_saturate(rng),
+                "fifteen":  lambda: histogram_fifteen(rng),
             }[case.histogram]()
             self.writes += model.table_writes(model.TABLE_HISTOGRAM, model.histogram_words(histogram))
             self.histograms = [histogram] * model.LANES
@@ -381,6 +557,14 @@ class CaseData:
 
         self.mcus = make_mcus(config, rng, case.blocks)
         intervals = model.encode_scan(config, self.mcus, case.bad_block)
+        if fault == "marker":
+            intervals[case.fault[1]] = early_marker(config, self.mcus, case.fault[1])
+        elif fault == "short":
+            intervals[case.fault[1]] = early_end(config, self.mcus, case.fault[1])
+        elif fault == "run":
+            intervals[case.fault[1]] = long_run(config, self.mcus, *case.fault[1:])
+        elif fault == "size":
+            intervals[case.fault[1]] = wide_symbol(config, self.mcus, *case.fault[1:])
         sizes = None
         if case.chunking == "random":
             sizes = lambda: rng.choice((rng.randint(1, 32), rng.randint(1, 256)))
@@ -389,6 +573,8 @@ class CaseData:
         self.chunks = model.interleave_chunks(intervals, sizes)
         if case.misroute:
             self.chunks = misroute(config, self.chunks, *case.misroute)
+        if fault == "extra":
+            self.chunks = extra_chunk(self.chunks, case.fault[1])
 
         tables = model.DecodeTables(*self.decode_words)
         self.pass1 = model.run_pass1(config, self.chunks, tables, self.ratios)

@@ -391,6 +391,43 @@ module fitzroy_tb;
     return $sformatf("component %0d row %0d column %0d", header[33:32], header[28:16], header[12:0]);
   endfunction
 
+  function automatic int mcu_blocks(input logic [2:0] layout);
+    case (layout)
+      3'd0:    return 1;
+      3'd1:    return 3;
+      3'd2:    return 4;
+      3'd3:    return 4;
+      default: return 6;
+    endcase
+  endfunction
+
+  // Blocks of the intervals k = LANE, LANE + 4 and so on, from the IMAGE,
+  // FORMAT and RESTART words of setup.hex
+  function automatic int lane_block_count(input int lane);
+    logic [31:0] image   = '0;
+    logic [31:0] format  = '0;
+    logic [31:0] restart = '0;
+    int          total;
+    int          length;
+    int          count   = 0;
+    for (int entry = 1; entry <= setup_count; entry++) begin
+      case (setup_words[entry][39:32])
+        REG_IMAGE:   image   = setup_words[entry][31:0];
+        REG_FORMAT:  format  = setup_words[entry][31:0];
+        REG_RESTART: restart = setup_words[entry][31:0];
+        default:     ;
+      endcase
+    end
+    total  = (int'(image[12:0]) + 1) * (int'(image[28:16]) + 1);
+    length = (restart[15:0] == 16'd0) ? total : int'(restart[15:0]);
+    for (int first = 0, interval = 0; first < total; first += length, interval++) begin
+      if (interval % 4 == lane) begin
+        count += mcu_blocks(format[2:0]) * ((total - first < length) ? total - first : length);
+      end
+    end
+    return count;
+  endfunction
+
   // ==========================================================================
   // Bench state
   // ==========================================================================
@@ -410,6 +447,7 @@ module fitzroy_tb;
   int      coef_out_gap   = 0;
   longint  pass1_limit    = 100000;
   longint  pass2_limit    = 100000;
+  int      readback_lane  = -1;
 
   function automatic void set_phase(input phase_t next);
     phase         = next;
@@ -998,6 +1036,82 @@ module fitzroy_tb;
     end
   endtask
 
+  // Words of tables 0 to 2 as setup.hex loads them
+  logic [63:0] loaded_words  [3][256];
+  int          loaded_length [3];
+
+  function automatic void collect_loaded_tables();
+    int          current_table = -1;
+    int          current_index = 0;
+    bit          high_half     = 1'b0;
+    logic [31:0] low           = '0;
+    for (int table_id = 0; table_id < 3; table_id++) begin
+      loaded_length[table_id] = 0;
+    end
+    for (int entry = 1; entry <= setup_count; entry++) begin
+      if (setup_words[entry][39:32] == REG_TABLE_ADDR) begin
+        current_table = int'(setup_words[entry][26:24]);
+        current_index = int'(setup_words[entry][15:0]);
+        high_half     = 1'b0;
+      end else if (setup_words[entry][39:32] == REG_TABLE_DATA) begin
+        if (!high_half) begin
+          low       = setup_words[entry][31:0];
+          high_half = 1'b1;
+        end else begin
+          if (current_table < 3 && current_index < 256) begin
+            loaded_words[current_table][current_index] = {setup_words[entry][31:0], low};
+            if (current_index >= loaded_length[current_table]) begin
+              loaded_length[current_table] = current_index + 1;
+            end
+          end
+          current_index += 1;
+          high_half      = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // Reads the loaded words of the decode and ratio tables back from one
+  // lane, in order from word 0. After a core reset the decode limits read 0.
+  task automatic check_decode_tables(input int lane, input int first_table, input int last_table,
+                                     input bit limits_cleared, input string when);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] expected;
+    int          mismatches = 0;
+    int          compared   = 0;
+
+    collect_loaded_tables();
+    for (int table_id = first_table; table_id <= last_table; table_id++) begin
+      if (loaded_length[table_id] == 0) begin
+        stop_bench($sformatf("case %s loads no word of table %0d", case_name, table_id));
+      end
+      reg_write(REG_TABLE_ADDR, (32'(lane) << 28) | (32'(table_id) << 24));
+      for (int index = 0; index < loaded_length[table_id]; index++) begin
+        reg_read(REG_TABLE_DATA, low);
+        reg_read(REG_TABLE_DATA, high);
+        expected  = (limits_cleared && table_id == 1) ? 64'h0 : loaded_words[table_id][index];
+        compared += 1;
+        if ({high, low} !== expected) begin
+          mismatches += 1;
+          if (mismatches <= 4) begin
+            fail($sformatf("table %0d word %0d of lane %0d is %h %s, expected %h", table_id, index, lane,
+                           {high, low}, when, expected));
+          end
+        end
+      end
+    end
+    if (mismatches > 4) begin
+      fail($sformatf("tables %0d to %0d of lane %0d differ in %0d of %0d words %s", first_table, last_table, lane,
+                     mismatches, compared, when));
+    end
+    $display("case %s: %0d words of tables %0d to %0d of lane %0d read back %s", case_name, compared, first_table,
+             last_table, lane, when);
+  endtask
+
+  logic [31:0] lane_cycles [4];
+  logic [31:0] lane_blocks [4];
+
   task automatic check_counters(input bit figures);
     logic [31:0] cycles [4];
     logic [31:0] blocks [4];
@@ -1010,6 +1124,10 @@ module fitzroy_tb;
       reg_read(REG_LANE_CYCLES0 + 8'(4 * lane), cycles[lane]);
       reg_read(REG_LANE_BLOCKS0 + 8'(4 * lane), blocks[lane]);
       total += longint'(blocks[lane]);
+      if (blocks[lane] != 32'(lane_block_count(lane))) begin
+        fail($sformatf("LANE_BLOCKS%0d is %0d, the lane's intervals hold %0d blocks", lane, blocks[lane],
+                       lane_block_count(lane)));
+      end
       if (blocks[lane] != 0 && cycles[lane] == 0) begin
         fail($sformatf("LANE_CYCLES%0d is 0 although the lane wrote %0d blocks", lane, blocks[lane]));
       end
@@ -1023,6 +1141,8 @@ module fitzroy_tb;
     end
     $display("case %s: lane cycles %0d %0d %0d %0d, lane blocks %0d %0d %0d %0d, build cycles %0d", case_name,
              cycles[0], cycles[1], cycles[2], cycles[3], blocks[0], blocks[1], blocks[2], blocks[3], build);
+    lane_cycles = cycles;
+    lane_blocks = blocks;
 
     if (figures) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -1045,21 +1165,44 @@ module fitzroy_tb;
   int bits_in_sent     = 0;
   bit bits_in_finished = 1'b0;
   bit rate_checked     = 1'b1;
+  bit lanes_in_turn    = 1'b0;
+  bit room_ignored     = 1'b0;
+  int turn_lane        = 3;
   int lane_next [4];
+  int lane_wait [4];
+  int lane_wait_worst [4];
+
+  function automatic bit chunk_due(input int lane);
+    return lane_next[lane] < lane_chunks[lane].size() && bits_in_space[lane] === 1'b1;
+  endfunction
 
   // Next chunk to start: the earliest in file order whose lane has room,
   // keeping each lane's chunks in order. IN_FILE_ORDER waits for the
-  // earliest chunk of all instead of passing it.
+  // earliest chunk of all instead of passing it. With lanes_in_turn the
+  // lanes that have room are served in turn instead, and with
+  // room_ignored every chunk starts in file order, room or not.
   function automatic int pick_chunk(input bit in_file_order);
     int first_any  = -1;
     int first_free = -1;
     int chunk;
+    if (lanes_in_turn) begin
+      for (int step = 1; step <= 4; step++) begin
+        if (chunk_due((turn_lane + step) % 4)) begin
+          turn_lane = (turn_lane + step) % 4;
+          return lane_chunks[turn_lane][lane_next[turn_lane]];
+        end
+      end
+      return -1;
+    end
     for (int lane = 0; lane < 4; lane++) begin
       if (lane_next[lane] < lane_chunks[lane].size()) begin
         chunk = lane_chunks[lane][lane_next[lane]];
         if (first_any < 0 || chunk < first_any) first_any = chunk;
         if (bits_in_space[lane] === 1'b1 && (first_free < 0 || chunk < first_free)) first_free = chunk;
       end
+    end
+    if (room_ignored) begin
+      return first_any;
     end
     if (in_file_order) begin
       return (first_any >= 0 && bits_in_space[chunk_lane[first_any]] === 1'b1) ? first_any : -1;
@@ -1079,7 +1222,9 @@ module fitzroy_tb;
     bits_in_sent     = 0;
     bits_in_finished = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
-      lane_next[lane] = 0;
+      lane_next[lane]       = 0;
+      lane_wait[lane]       = 0;
+      lane_wait_worst[lane] = 0;
     end
     forever begin
       @(negedge clk_core);
@@ -1138,6 +1283,19 @@ module fitzroy_tb;
         offered += 1;
       end
       fire = bits_in_tvalid && bits_in_tready === 1'b1;
+
+      // Cycles in which a lane has room and a chunk to take, but the bus
+      // carries another lane's chunk
+      for (int lane = 0; lane < 4; lane++) begin
+        if (chunk_due(lane) && !(chunk >= 0 && chunk_lane[chunk] == lane)) begin
+          lane_wait[lane] += 1;
+          if (lane_wait[lane] > lane_wait_worst[lane]) begin
+            lane_wait_worst[lane] = lane_wait[lane];
+          end
+        end else begin
+          lane_wait[lane] = 0;
+        end
+      end
     end
   endtask
 
@@ -1202,6 +1360,9 @@ module fitzroy_tb;
       reg_write(setup_words[index][39:32], setup_words[index][31:0]);
     end
     reg_write(REG_IRQ_ENABLE, ST_STICKY);
+    if (readback_lane >= 0) begin
+      check_decode_tables(readback_lane, 0, 2, 1'b0, "after loading");
+    end
 
     spread      = 1 + (bits_in_gap + coef_in_gap + bits_out_gap + coef_out_gap) / 20;
     gaps        = longint'(spread);
@@ -1226,7 +1387,7 @@ module fitzroy_tb;
       reg_write(REG_TABLE_DATA, 32'h0, RESP_SLVERR);
       axi_drain();
       $display("case %s: pass 1 runs at cycle %0d", case_name, core_cycle);
-      rate_checked = (case_kind == KIND_FULL);
+      rate_checked = (case_kind == KIND_FULL) && !room_ignored;
       fork
         drive_bits_in(driver_epoch, in_file_order, bits_in_gap);
       join_none
@@ -1310,11 +1471,37 @@ module fitzroy_tb;
     $display("case %s: pass 2 done at cycle %0d", case_name, core_cycle);
   endtask
 
+  // With the lanes served in turn, a lane that has room waits at most for
+  // the chunk on the bus and one chunk of each of the two lanes between.
+  localparam int CHUNK_BEATS = 16;
+  localparam int WAIT_LIMIT  = 3 * (4 * CHUNK_BEATS + 5);
+
+  // Each lane's pace in pass 1 and its longest wait for the bus while it
+  // had room. A lane whose chunk stalls the bus shows as a long wait of
+  // every other lane.
+  task automatic check_lane_balance();
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("case %s: lane %0d wrote %0d blocks in %0d cycles (%0d a block), longest wait with room %0d cycles",
+               case_name, lane, lane_blocks[lane], lane_cycles[lane],
+               (lane_blocks[lane] == 0) ? 0 : lane_cycles[lane] / lane_blocks[lane], lane_wait_worst[lane]);
+      if (lane_wait_worst[lane] > WAIT_LIMIT) begin
+        fail($sformatf("lane %0d had room and a chunk due for %0d cycles while the bus served other lanes, limit %0d",
+                       lane, lane_wait_worst[lane], WAIT_LIMIT));
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      check_table(TABLE_HISTOGRAM, lane, 1'b0);
+    end
+  endtask
+
   task automatic run_full_job(input bit figures, input bit read_tables);
     prepare_job();
     start_pass1(1'b0);
     finish_pass1();
     check_tables_after_pass1(figures, read_tables);
+    if (lanes_in_turn) begin
+      check_lane_balance();
+    end
     clear_status();
     run_pass2();
     clear_status();
@@ -1367,6 +1554,7 @@ module fitzroy_tb;
     reg_write(REG_CONTROL, CMD_ABORT);
     settle_status(ST_ABORTED | ST_BUSY1 | ST_BUSY2, ST_ABORTED, "ABORTED with both passes idle", status);
     check_reg(REG_ERROR, case_error, "ERROR after ABORT");
+    check_decode_tables(3, 1, 1, 1'b0, "after ABORT");
     core_wait(8);
     set_phase(PHASE_IDLE);
     core_wait(64);
@@ -1549,6 +1737,7 @@ module fitzroy_tb;
       settle_status(ST_CORE_RESET | ST_BUSY1 | ST_BUSY2 | ST_ABORTED, ST_ABORTED,
                     "CORE_RESET clear and ABORTED kept after the core reset", status);
       check_kept_tables(1, "after the core reset");
+      check_decode_tables(1, 1, 1, 1'b1, "after the core reset");
 
     end else begin
 
@@ -1576,6 +1765,7 @@ module fitzroy_tb;
       check_reg(REG_IRQ_ENABLE, ST_STICKY, "IRQ_ENABLE written just after the register reset");
       check_reset_values("after the register reset");
       check_kept_tables(2, "after the register reset");
+      check_decode_tables(2, 1, 1, 1'b0, "after the register reset");
 
     end
     coef_out_gap = 0;
@@ -1613,6 +1803,50 @@ module fitzroy_tb;
       fail($sformatf("STATUS is 0x%08h after a register reset with no pass running", status));
     end
     $display("case %s: register reset between jobs checked at cycle %0d", case_name, core_cycle);
+  endtask
+
+  // A TABLE_DATA read that a core reset meets in flight must still be
+  // answered: with SLVERR and 0 once the core is in reset, or with its word
+  // if that came back first.
+  task automatic cut_table_read();
+    logic [31:0] value;
+    logic [1:0]  resp;
+    logic [63:0] expected;
+    logic [31:0] status;
+    bit          answered = 1'b0;
+
+    if (!loaded_word(2, 0, expected)) begin
+      stop_bench($sformatf("case %s loads no ratio word 0", case_name));
+    end
+    reg_write(REG_TABLE_ADDR, 32'(2) << 24);
+    axi_drain();
+    fork
+      begin
+        axi_read(REG_TABLE_DATA, value, resp);
+        answered = 1'b1;
+      end
+    join_none
+
+    // Assertion one clk_cfg cycle after the address handshake, once the
+    // register side waits for the word
+    do @(posedge cfg_strobe); while (!(cfg_arvalid === 1'b1 && cfg_arready === 1'b1));
+    @(posedge cfg_strobe);
+    rst_core_n = 1'b0;
+    wait (answered);
+    if (resp === RESP_SLVERR ? value !== 32'h0 : (resp !== RESP_OKAY || value !== expected[31:0])) begin
+      fail($sformatf("TABLE_DATA read cut by the core reset answered %s with 0x%08h, loaded word 0x%08h",
+                     resp_name(resp), value, expected[31:0]));
+    end
+    $display("case %s: TABLE_DATA read cut by the core reset answered %s", case_name, resp_name(resp));
+
+    // Release
+    core_wait(16);
+    axi_drain();
+    cfg_tick();
+    rst_core_n = 1'b1;
+    settle_status(ST_CORE_RESET | ST_BUSY1 | ST_BUSY2 | ST_ABORTED, 32'h0,
+                  "CORE_RESET clear and nothing aborted after a core reset with no pass", status);
+    check_kept_tables(0, "after a core reset with no pass");
   endtask
 
   // ==========================================================================
@@ -1655,13 +1889,7 @@ module fitzroy_tb;
 
     reg_read(REG_FORMAT, format);
     reg_read(REG_RESTART, restart);
-    case (format[2:0])
-      3'd0:    per_mcu = 1;
-      3'd1:    per_mcu = 3;
-      3'd2:    per_mcu = 4;
-      3'd3:    per_mcu = 4;
-      default: per_mcu = 6;
-    endcase
+    per_mcu = mcu_blocks(format[2:0]);
     bad[0] = 0;
     bad[1] = 32 / per_mcu + 1;
     set_phase(PHASE_IDLE);
@@ -1695,6 +1923,9 @@ module fitzroy_tb;
   localparam int MODE_CONFIG     = 4;
   localparam int MODE_TABLES     = 5;
   localparam int MODE_HELD_TAIL  = 6;
+  localparam int MODE_READBACK   = 7;
+  localparam int MODE_IN_TURN    = 8;
+  localparam int MODE_NO_ROOM    = 9;
 
   // A lane needs about 45 cycles to decode up to a held last beat.
   localparam int TAIL_HOLD_CYCLES = 64;
@@ -1719,7 +1950,10 @@ module fitzroy_tb;
       end
       interrupt_by_reset(mode == MODE_RESET_CORE);
     end
-    bits_in_hold = (mode == MODE_HELD_TAIL) ? TAIL_HOLD_CYCLES : 0;
+    bits_in_hold  = (mode == MODE_HELD_TAIL) ? TAIL_HOLD_CYCLES : 0;
+    readback_lane = (mode == MODE_READBACK) ? 0 : -1;
+    lanes_in_turn = (mode == MODE_IN_TURN);
+    room_ignored  = (mode == MODE_NO_ROOM);
     case (case_kind)
       KIND_FULL:  run_full_job(mode == MODE_FIGURES, mode == MODE_TABLES);
       KIND_ERROR: run_error_job();
@@ -1729,6 +1963,9 @@ module fitzroy_tb;
     bits_in_hold = 0;
     if (mode == MODE_RESET_CFG) begin
       reset_registers_idle();
+    end
+    if (mode == MODE_RESET_CORE) begin
+      cut_table_read();
     end
     jobs_run += 1;
   endtask
@@ -1779,22 +2016,30 @@ module fitzroy_tb;
       "errors": begin
         plan("error_decode");
         plan("error_order");
+        plan("error_marker");
+        plan("error_short");
+        plan("error_run");
+        plan("error_size");
+        plan("error_extra");
         plan("", MODE_CONFIG);
       end
       "no_restart": begin
         plan("no_restart");
+        plan("no_restart", MODE_NO_ROOM);
       end
       "intervals": begin
         plan("intervals_5");
         plan("intervals_6");
         plan("intervals_7");
         plan("split_marker", MODE_HELD_TAIL);
+        plan("intervals_6");
       end
       "tables": begin
-        plan("tables_one");
+        plan("tables_one", MODE_READBACK);
         plan("tables_two");
         plan("tables_limit");
         plan("tables_saturate");
+        plan("tables_fifteen");
         plan("grey", MODE_TABLES);
       end
       "pass2": begin
@@ -1806,6 +2051,11 @@ module fitzroy_tb;
       "saturate": begin
         plan("saturate");
       end
+      "density": begin
+        plan("density", MODE_IN_TURN);
+      end
+      // Not in the run lists yet. A marker byte held back until the lane
+      // has finished its last interval is still decoded by the next job.
       "case": begin
         if (!$value$plusargs("case=%s", chosen)) stop_bench("+test=case needs +case=NAME");
         plan(chosen);

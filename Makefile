@@ -28,6 +28,8 @@ TECH        := $(BUILD)/tech/tech.tcl
 LANE_VIEWS  := $(BUILD)/lane/views/lane_SS.lib
 LANE_LIBS   := $(BUILD)/lane/views/lane_SS.lib $(BUILD)/lane/views/lane_FF.lib
 
+include flow/checks.mk
+
 # --------------------------------------------------------------------------
 # Content stamps
 # --------------------------------------------------------------------------
@@ -51,7 +53,7 @@ FORCE:
 # --------------------------------------------------------------------------
 
 $(BUILD)/tech/inputs.sha: FORCE
-	$(call stamp,flow/tech.tcl $(FLOW_HOME)/platforms/asap7/config.mk $(FLOW_HOME)/platforms/asap7/setRC.tcl)
+	$(call stamp,flow/tech.tcl flow/layer_rc.tcl $(FLOW_HOME)/platforms/asap7/config.mk)
 
 $(TECH): $(BUILD)/tech/inputs.sha
 	tclsh flow/tech.tcl $@
@@ -150,8 +152,12 @@ $(BUILD)/fitzroy/floorplan/fitzroy.odb: $(BUILD)/fitzroy/floorplan/inputs.sha
 $(BUILD)/fitzroy/pdn/inputs.sha: $(BUILD)/fitzroy/floorplan/fitzroy.odb FORCE
 	$(call stamp,flow/fitzroy/pdn.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/floorplan/fitzroy.odb)
 
+# The sign-off run reads the bumps' feed points from the committed list,
+# which must equal the one that the grid gives.
 $(BUILD)/fitzroy/pdn/fitzroy.odb: $(BUILD)/fitzroy/pdn/inputs.sha
 	$(call layout,flow/fitzroy/pdn.tcl,$(@D)/pdn.log)
+	@cmp -s $(@D)/fitzroy.bumps.toml signoff/fitzroy.bumps.toml || \
+	    { echo "$@: FAIL: signoff/fitzroy.bumps.toml differs from $(@D)/fitzroy.bumps.toml"; rm -f $@; exit 1; }
 
 $(BUILD)/fitzroy/place/inputs.sha: $(BUILD)/fitzroy/pdn/fitzroy.odb FORCE
 	$(call stamp,flow/fitzroy/place.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/pdn/fitzroy.odb)
@@ -233,9 +239,34 @@ $(BUILD)/fitzroy/place/checks.pass: $(BUILD)/fitzroy/place/checks.sha
 	LEVEL=fitzroy $(call layout,flow/check.tcl,$(@D)/check.log) || { cat $(@D)/checks.rpt; exit 1; }
 	cat $(@D)/checks.rpt > $@
 
+# The top's views for chip integration are made the same way, each lane
+# timed by its view of the same corner.
+$(BUILD)/fitzroy/views/inputs.sha: $(BUILD)/fitzroy/final/fitzroy.odb $(LANE_VIEWS) FORCE
+	$(call stamp,flow/fitzroy/views.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(SIGNOFF_SDC) $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/fitzroy/final/fitzroy.spef $(BUILD)/lane/views/lane_SS.lib)
+
+$(BUILD)/fitzroy/views/fitzroy_SS.lib: $(BUILD)/fitzroy/views/inputs.sha
+	grep -v set_driving_cell constraints/fitzroy_func.sdc > $(@D)/fitzroy_views.sdc
+	for corner in SS TT FF; do \
+	    CORNER=$$corner $(call layout,flow/fitzroy/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
+	done
+
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
+
+# Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,
+# SPEF and the constraints of both modes
+.PHONY: handoff
+handoff: final-lane final-fitzroy $(BUILD)/fitzroy/views/fitzroy_SS.lib
+	rm -rf $(BUILD)/handoff && mkdir -p $(BUILD)/handoff
+	for level in lane fitzroy; do \
+	    mkdir -p $(BUILD)/handoff/$$level && \
+	    cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
+	       $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_SS.lib $(BUILD)/$$level/views/$${level}_TT.lib \
+	       $(BUILD)/$$level/views/$${level}_FF.lib constraints/$${level}_func.sdc constraints/$${level}_shift.sdc \
+	       $(BUILD)/handoff/$$level/ || exit 1; \
+	done
+	ls -l $(BUILD)/handoff/*
 
 .PHONY: synth-lane synth-fitzroy place-lane route-lane final-lane place-fitzroy route-fitzroy final-fitzroy ci-flow equivalence-lane early
 
@@ -292,10 +323,10 @@ ci:
 	$(MAKE) -j 3 ci-bench-lane ci-bench-fitzroy ci-layout
 
 ci-bench-lane:
-	signoff run signoff/lane.toml --only lock,design,bench,mutants
+	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants
 
 ci-bench-fitzroy:
-	signoff run signoff/fitzroy.toml --only lock,design,bench,mutants
+	signoff run signoff/fitzroy.toml --only lock,design,bench,coverage,mutants
 
 ci-layout:
 	$(MAKE) model-check
@@ -308,6 +339,31 @@ ci-early: $(BUILD)/lane/place/lane.odb $(BUILD)/lane/views/lane_SS.lib $(BUILD)/
 	signoff run signoff/fitzroy.toml --early $(BUILD)/fitzroy/synth/fitzroy.v
 
 # --------------------------------------------------------------------------
+# Whole sign-off
+# --------------------------------------------------------------------------
+
+# Every level from the checkout to GDS, then the sign-off command at each
+# level, one whole run at a time and the lane first, since the top's run
+# reads the lane's. The project's own checks follow on the final netlists
+# and databases. Every step runs even when an earlier one failed, and the
+# target fails if any did, naming them.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS   := ci-flow $(BUILD)/fitzroy/place/checks.pass xprop own-checks
+FINAL_NETLISTS := LANE_NETLIST=$(BUILD)/lane/final/lane.v FITZROY_NETLIST=$(BUILD)/fitzroy/final/fitzroy.v
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final-lane final-fitzroy
+	failed=""; \
+	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) || failed="$$failed lane"; \
+	signoff run signoff/fitzroy.toml -j $(SIGNOFF_JOBS) || failed="$$failed fitzroy"; \
+	$(MAKE) scan-shift-lane $(FINAL_NETLISTS) || failed="$$failed scan-shift-lane"; \
+	$(MAKE) scan-shift-fitzroy $(FINAL_NETLISTS) || failed="$$failed scan-shift-fitzroy"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"
+
+# --------------------------------------------------------------------------
 # Pictures for the README and the run records
 # --------------------------------------------------------------------------
 
@@ -317,8 +373,14 @@ $(BUILD)/lane/final/lane.png: $(BUILD)/lane/final/lane.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(@D)/lane.def PNG=$@ BLOCK_LEFS= \
 	    openroad -gui -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
 
-pictures: $(BUILD)/lane/place/lane.png $(BUILD)/fitzroy/place/fitzroy.png $(BUILD)/lane/final/lane.png
+$(BUILD)/fitzroy/final/fitzroy.png: $(BUILD)/fitzroy/final/fitzroy.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(@D)/fitzroy.def PNG=$@ BLOCK_LEFS=$(BUILD)/lane/views/lane.lef \
+	    openroad -gui -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+
+pictures: $(BUILD)/lane/place/lane.png $(BUILD)/fitzroy/place/fitzroy.png $(BUILD)/lane/final/lane.png \
+          $(BUILD)/fitzroy/final/fitzroy.png
 	mkdir -p runs/images
+	convert $(BUILD)/fitzroy/final/fitzroy.png -resize 480x480 runs/images/fitzroy_final.png
 	convert $(BUILD)/lane/final/lane.png -resize 600x600 runs/images/lane_final.png
 	convert $(BUILD)/fitzroy/place/fitzroy.png -resize 480x480 runs/images/fitzroy_place.png
 	convert $(BUILD)/lane/place/lane.png -resize 600x600 runs/images/lane_place.png

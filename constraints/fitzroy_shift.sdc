@@ -25,6 +25,13 @@ set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_cfg}]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets released through every shift. With the
+# synchronizers bypassed, a reset would otherwise reach the stream outputs
+# in the same cycle. The chains do not depend on either reset, since the
+# scan shift simulation leaves both unknown.
+set_case_analysis 1 [get_ports rst_core_n]
+set_case_analysis 1 [get_ports rst_cfg_n]
+
 # --------------------------------------------------------------------------
 # Derates
 # --------------------------------------------------------------------------

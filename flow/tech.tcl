@@ -193,32 +193,62 @@ setting layers,fitzroy {signal M2-M7 clock M4-M7 power {M1 M2 M5 M6 M7 M8 M9}}
 # Per-layer R and C
 # --------------------------------------------------------------------------
 
-# The platform's fitted values, read from its wire script. They stand until
-# a fit to OpenRCX extraction of this block replaces them.
+# Fitted to extraction of both levels by make fit-rc, which rewrites
+# layer_rc.tcl after a layout change. It must name every layer and via up to
+# M7 and V8, and the placement wire.
+set fitted [file join [file dirname [info script]] layer_rc.tcl]
+if {![file exists $fitted]} {
+    error "missing $fitted, which make fit-rc writes"
+}
 set rc {}
-set channel [open $platform/setRC.tcl]
+set vias {}
+set wire {}
+set channel [open $fitted]
+set number 0
 foreach line [split [read $channel] \n] {
-    if {[regexp {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    incr number
+    if {[regexp {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)$} $line -> layer resistance capacitance]} {
         dict set rc $layer [list $resistance $capacitance]
-    }
-    if {[regexp {^set_layer_rc -via (V\d) -resistance (\S+)} $line -> via resistance]} {
+    } elseif {[regexp {^set_layer_rc -via (V\d) -resistance (\S+)$} $line -> via resistance]} {
         dict set vias $via $resistance
-    }
-    if {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
-        setting wire_signal [list $resistance $capacitance]
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $line -> resistance capacitance]} {
+        set wire [list $resistance $capacitance]
+    } elseif {[string trim $line] ne "" && ![string match #* $line]} {
+        error "$fitted:$number: unreadable line: $line"
     }
 }
 close $channel
 
-# The platform gives M8 and M9 no resistance, which stops drop analysis.
-# These are the extraction rules' sheet values in kohm per um.
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    if {![dict exists $rc $layer]} {
+        error "$fitted: no values for $layer"
+    }
+}
+foreach via {V1 V2 V3 V4 V5 V6 V7 V8} {
+    if {![dict exists $vias $via]} {
+        error "$fitted: no resistance for $via"
+    }
+}
+if {$wire eq ""} {
+    error "$fitted: no placement wire"
+}
+foreach value [concat {*}[dict values $rc] [dict values $vias] $wire] {
+    if {![string is double -strict $value] || $value < 0} {
+        error "$fitted: $value is not a resistance or capacitance"
+    }
+}
+setting wire_signal $wire
+
+# M8 and M9 carry no signal, so the fit leaves them out, but drop analysis
+# needs their resistance. These are the extraction rules' sheet values in
+# kohm per um.
 dict set rc M8 [list 8.4e-3 [lindex [dict get $rc M7] 1]]
 dict set rc M9 [list 8.9e-3 [lindex [dict get $rc M7] 1]]
 setting layer_rc $rc
 setting via_rc   $vias
 
 # The tree is routed from M4 up. The platform's clock wire (51 ohm per um)
-# is far above M5's 19, so clocks are estimated on M5.
+# is far above M5's, about 20, so clocks are estimated on M5.
 setting wire_clock_layer M5
 
 # --------------------------------------------------------------------------
@@ -231,12 +261,14 @@ setting wire_clock_layer M5
 # After placement the clock is still ideal. The tree brings skew and the
 # slower edges of gated branches, and global routing brings detours.
 setting margin,place 50
-# After the tree, detours around the macros and through the channels are
-# not yet known, nor is via resistance.
-setting margin,cts 30
+# After the tree, with wires fitted to extraction, routing and extraction
+# gave slack back at both levels (7 and 12 ps in T3), so nothing is kept
+# for them.
+setting margin,cts 0
 # After global routing, coupling and the extracted pin access are still
-# unseen.
-setting margin,grt 15
+# unseen. Extraction moved setup by -3.2 and +1.7 ps from the fitted
+# global-route estimate.
+setting margin,grt 5
 # After detailed routing, parasitics are extracted as sign-off extracts them.
 setting margin,route 0
 # Fill changes no wire, so the final database is judged as the routed one.

@@ -2,7 +2,7 @@
 # fitzroy.toml : sign-off configuration of the top level
 # ==========================================================================
 
-include = "signoff/fitzroy.limits.toml"
+include = ["signoff/fitzroy.limits.toml", "signoff/fitzroy.bumps.toml"]
 design  = "design.json"
 patience = 3
 
@@ -130,62 +130,41 @@ lib  = { slow = "build/lane/views/lane_SS.lib", typical = "build/lane/views/lane
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram_256x64  = 2.0
 
-# Each supply is fed from its bumps, 50 um apart, VSS offset by half a pitch
-# from VDD. A bump is a 16 um pad over the M9 straps, and feeds every strap
-# of its net that reaches under it at four points 4 um apart. The bumps
-# whose pad covers no strap of their net feed nothing: on VDD the column at
-# x = 125 um and the three over the notch's south edge, on VSS the column
-# at x = 100 um.
-sources.VDD = [
-    ["M9", 28.8, 19], ["M9", 28.8, 23], ["M9", 28.8, 27], ["M9", 28.8, 31],
-    ["M9", 28.8, 69], ["M9", 28.8, 73], ["M9", 28.8, 77], ["M9", 28.8, 81],
-    ["M9", 28.8, 119], ["M9", 28.8, 123], ["M9", 28.8, 127], ["M9", 28.8, 131],
-    ["M9", 28.8, 169], ["M9", 28.8, 173], ["M9", 28.8, 177], ["M9", 28.8, 181],
-    ["M9", 28.8, 219], ["M9", 28.8, 223], ["M9", 28.8, 227], ["M9", 28.8, 231],
-    ["M9", 28.8, 269], ["M9", 28.8, 273], ["M9", 28.8, 277], ["M9", 28.8, 281],
-    ["M9", 28.8, 319], ["M9", 28.8, 323], ["M9", 28.8, 327], ["M9", 28.8, 331],
-    ["M9", 72, 19], ["M9", 72, 23], ["M9", 72, 27], ["M9", 72, 31],
-    ["M9", 72, 69], ["M9", 72, 73], ["M9", 72, 77], ["M9", 72, 81],
-    ["M9", 72, 119], ["M9", 72, 123], ["M9", 72, 127], ["M9", 72, 131],
-    ["M9", 72, 169], ["M9", 72, 173], ["M9", 72, 177], ["M9", 72, 181],
-    ["M9", 72, 219], ["M9", 72, 223], ["M9", 72, 227], ["M9", 72, 231],
-    ["M9", 72, 269], ["M9", 72, 273], ["M9", 72, 277], ["M9", 72, 281],
-    ["M9", 72, 319], ["M9", 72, 323], ["M9", 72, 327], ["M9", 72, 331],
-    ["M9", 180, 19], ["M9", 180, 23], ["M9", 180, 27], ["M9", 180, 31],
-    ["M9", 180, 69], ["M9", 180, 73], ["M9", 180, 77], ["M9", 180, 81],
-    ["M9", 180, 119], ["M9", 180, 123], ["M9", 180, 127], ["M9", 180, 131],
-    ["M9", 223.2, 19], ["M9", 223.2, 23], ["M9", 223.2, 27], ["M9", 223.2, 31],
-    ["M9", 223.2, 69], ["M9", 223.2, 73], ["M9", 223.2, 77], ["M9", 223.2, 81],
-    ["M9", 223.2, 119], ["M9", 223.2, 123], ["M9", 223.2, 127], ["M9", 223.2, 131],
-    ["M9", 266.4, 19], ["M9", 266.4, 23], ["M9", 266.4, 27], ["M9", 266.4, 31],
-    ["M9", 266.4, 69], ["M9", 266.4, 73], ["M9", 266.4, 77], ["M9", 266.4, 81],
-    ["M9", 266.4, 119], ["M9", 266.4, 123], ["M9", 266.4, 127], ["M9", 266.4, 131],
-]
-sources.VSS = [
-    ["M9", 47.2, 44], ["M9", 47.2, 48], ["M9", 47.2, 52], ["M9", 47.2, 56],
-    ["M9", 47.2, 94], ["M9", 47.2, 98], ["M9", 47.2, 102], ["M9", 47.2, 106],
-    ["M9", 47.2, 144], ["M9", 47.2, 148], ["M9", 47.2, 152], ["M9", 47.2, 156],
-    ["M9", 47.2, 194], ["M9", 47.2, 198], ["M9", 47.2, 202], ["M9", 47.2, 206],
-    ["M9", 47.2, 244], ["M9", 47.2, 248], ["M9", 47.2, 252], ["M9", 47.2, 256],
-    ["M9", 47.2, 294], ["M9", 47.2, 298], ["M9", 47.2, 302], ["M9", 47.2, 306],
-    ["M9", 47.2, 344], ["M9", 47.2, 348],
-    ["M9", 155.2, 44], ["M9", 155.2, 48], ["M9", 155.2, 52], ["M9", 155.2, 56],
-    ["M9", 155.2, 94], ["M9", 155.2, 98], ["M9", 155.2, 102], ["M9", 155.2, 106],
-    ["M9", 155.2, 144], ["M9", 155.2, 148], ["M9", 155.2, 152], ["M9", 155.2, 156],
-    ["M9", 155.2, 194], ["M9", 155.2, 198], ["M9", 155.2, 202], ["M9", 155.2, 206],
-    ["M9", 155.2, 244], ["M9", 155.2, 248], ["M9", 155.2, 252], ["M9", 155.2, 256],
-    ["M9", 155.2, 294], ["M9", 155.2, 298], ["M9", 155.2, 302], ["M9", 155.2, 306],
-    ["M9", 155.2, 344], ["M9", 155.2, 348],
-    ["M9", 198.4, 44], ["M9", 198.4, 48], ["M9", 198.4, 52], ["M9", 198.4, 56],
-    ["M9", 198.4, 94], ["M9", 198.4, 98], ["M9", 198.4, 102], ["M9", 198.4, 106],
-    ["M9", 198.4, 144], ["M9", 198.4, 148], ["M9", 198.4, 152], ["M9", 198.4, 156],
-    ["M9", 241.6, 44], ["M9", 241.6, 48], ["M9", 241.6, 52], ["M9", 241.6, 56],
-    ["M9", 241.6, 94], ["M9", 241.6, 98], ["M9", 241.6, 102], ["M9", 241.6, 106],
-    ["M9", 241.6, 144], ["M9", 241.6, 148], ["M9", 241.6, 152], ["M9", 241.6, 156],
-    ["M9", 306.4, 44], ["M9", 306.4, 48], ["M9", 306.4, 52], ["M9", 306.4, 56],
-    ["M9", 306.4, 94], ["M9", 306.4, 98], ["M9", 306.4, 102], ["M9", 306.4, 106],
-    ["M9", 306.4, 144], ["M9", 306.4, 148], ["M9", 306.4, 152], ["M9", 306.4, 156],
-]
+# Each supply is fed from its bumps at the feed points that the power grid
+# script lists in signoff/fitzroy.bumps.toml: 50 um apart, VSS offset by
+# half a pitch from VDD, each bump a 16 um pad over three M9 straps of its
+# net.
+
+# --------------------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------------------
+
+# The lane is built with one block buffer, so the buffer ring has a single
+# index and every select of it is always 1.
+[[coverage.exclude]]
+module = "lane_blockbuf"
+text   = ["return (index == 2'(COUNT - 1)) ? 2'd0 : index + 2'd1;"]
+reason = "with BLOCK_BUFFERS = 1 the ring index is always COUNT - 1 = 0, so the increment arm is never taken; tests/block_buffers.sh runs the workload at 2 and 3 buffers"
+
+[[coverage.exclude]]
+module = "lane_blockbuf"
+text   = ["if (sym_select[b]) begin"]
+reason = "with BLOCK_BUFFERS = 1 the only buffer is always the selected one, so the false arm needs a second buffer"
+
+# Both state registers hold 9 named codes in 4 bits. Every transition goes
+# to a named code and reset clears them, so no input leads to codes 9 to 15.
+# In table_builder the text also matches the empty defaults of the scratch
+# and table port multiplexers, which are covered in the phases that have no
+# item of their own.
+[[coverage.exclude]]
+module = "builder_lengths"
+text   = ["default: begin"]
+reason = "the length state register only ever holds its 9 named codes, so its default item is unreachable"
+
+[[coverage.exclude]]
+module = "table_builder"
+text   = ["default: begin"]
+reason = "the build phase register only ever holds its 9 named codes, so the default item of its case is unreachable; the two multiplexer defaults that the text also matches are covered"
 
 # --------------------------------------------------------------------------
 # Scan

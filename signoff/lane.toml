@@ -72,6 +72,22 @@ name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
 # --------------------------------------------------------------------------
+# Coverage
+# --------------------------------------------------------------------------
+
+# The lane is built with one block buffer, so the buffer ring has a single
+# index and every select of it is always 1.
+[[coverage.exclude]]
+module = "lane_blockbuf"
+text   = ["return (index == 2'(COUNT - 1)) ? 2'd0 : index + 2'd1;"]
+reason = "with BLOCK_BUFFERS = 1 the ring index is always COUNT - 1 = 0, so the increment arm is never taken; tests/block_buffers.sh runs the workload at 2 and 3 buffers"
+
+[[coverage.exclude]]
+module = "lane_blockbuf"
+text   = ["if (sym_select[b]) begin"]
+reason = "with BLOCK_BUFFERS = 1 the only buffer is always the selected one, so the false arm needs a second buffer"
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 

@@ -30,12 +30,11 @@ set clock_ports {clk_core clk_cfg}
 # Lane scan ports
 # --------------------------------------------------------------------------
 
-# Each lane's scan pins face the die edge across the 2.16 um strip, which
-# holds no rows. A buffer between pin and port can only stand in the
-# channel between lanes, some 40 um away, and the strip has too few
-# upright tracks for the wires up to it. The buffers that placement put on
-# these nets come out, and the ports meet the lanes' own port buffers just
-# behind their pins.
+# Each lane's scan pins face the die edge across the 4.32 um strip, whose
+# rows hold one buffer for each of them. Placement put its buffers on these
+# nets wherever it found room, some 40 um away in the channels between
+# lanes, so they come out, and each port gets a buffer of its own in the
+# strip level with the lane's pin.
 set lane_scan_ports {}
 set scan_buffers {}
 foreach lane [$block getInsts] {
@@ -75,7 +74,19 @@ foreach lane [$block getInsts] {
 if {[llength $scan_buffers]} {
     remove_buffers [get_cells $scan_buffers]
 }
-puts "lane scan ports: [llength $lane_scan_ports], buffers taken out: [llength $scan_buffers]"
+
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set scan_port_buffers {}
+foreach name $lane_scan_ports {
+    set net [[$block findBTerm $name] getNet]
+    set box [[lindex [$net getITerms] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x [expr {$x < $die_width / 2 ? 1.0 : $die_width - 2.0}]
+    lappend scan_port_buffers [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name scan_port_buffer -net_name scan_port_net]
+}
+puts "lane scan ports: [llength $lane_scan_ports], buffers taken out: [llength $scan_buffers], put in the strip: [llength $scan_port_buffers]"
 
 # --------------------------------------------------------------------------
 # Port buffers
@@ -120,7 +131,7 @@ foreach port [$block getBTerms] {
         lappend kept_buffers {*}$buffers
     }
 }
-set_dont_touch [concat $port_buffers [get_cells $kept_buffers]]
+set_dont_touch [concat $port_buffers $scan_port_buffers [get_cells $kept_buffers]]
 puts "port buffers: [llength $port_buffers] added, [llength $kept_buffers] kept"
 
 # --------------------------------------------------------------------------
@@ -159,6 +170,17 @@ set max_slew 60
 
 build_clock_tree $tech(clock_buffers) BUFx16f_ASAP7_75t_L $max_skew $max_slew
 
+# The tree builder gives its upper nets double spacing, which global
+# routing's estimate does not know. Those nets then read some 25% less
+# capacitance once extracted than at global routing, where hold is
+# repaired, and a path from a late-estimated branch lost 50 ps of setup
+# between the two. They keep the default rule instead.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # --------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # --------------------------------------------------------------------------
@@ -190,9 +212,37 @@ proc register_leaves {net} {
     return $leaves
 }
 
-# Each SRAM gets a leaf buffer of its own beside its clock pin, on the
-# parent net of the nearest register leaf of its former net, so that it is
-# clocked with the flops around it. Its pin is 25 fF.
+# Each SRAM gets a buffer of its own beside its clock pin, clocked at
+# least 70 ps at SS ahead of the nearest register leaf of its former net.
+# The SRAMs hold their inputs 50 ps after the clock, which the flops just
+# before their pins, clocked with them, meet only through some five hold
+# buffers a pin, about 5,000 on the tile banks alone. The writes have over
+# 150 ps of setup to spare, and the reads gain the lead. The buffer's net
+# is found by walking up the tree from the leaf, never past a clock gate.
+set sram_lead 70
+set ::clock_tree_built 1
+read_sdc constraints/fitzroy_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(clk_\w+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no clock arrival at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc tree_driver {net} {
+    global tech
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] && [[[$term getInst] getMaster] getName] in $tech(clock_buffers)} {
+            return [$term getInst]
+        }
+    }
+    return ""
+}
+
 foreach entry $sram_pins {
     lassign $entry term net_name
     set macro [$term getInst]
@@ -213,7 +263,23 @@ foreach entry $sram_pins {
         }
     }
     lassign $nearest buffer parent
-    $term connect $parent
+    set leaf_arrival [pin_arrival [$buffer getName]/Y slow]
+
+    # Up the tree while the net is later than the lead allows, counting
+    # some 15 ps for the SRAM's own buffer
+    set net $parent
+    while {1} {
+        set driver [tree_driver $net]
+        if {$driver eq "" || [pin_arrival [$driver getName]/Y slow] + 15 <= $leaf_arrival - $sram_lead} {
+            break
+        }
+        set input [[$driver findITerm A] getNet]
+        if {[tree_driver $input] eq "" && ![llength [$input getBTerms]]} {
+            break
+        }
+        set net $input
+    }
+    $term connect $net
 
     # Just outside the pin edge, where the rows start
     set macro_box [$macro getBBox]
@@ -225,7 +291,9 @@ foreach entry $sram_pins {
     set place_x [expr {max(1.0, $place_x)}]
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins "[$macro getName]/clk"] \
         -location [list $place_x [expr {$y / double($dbu)}]] -buffer_name clkbuf_sram -net_name clknet_sram
-    puts [format "%s beside %s, %.1f um from it" [$macro getName] [$buffer getName] [expr {$best / double($dbu)}]]
+    estimate_parasitics -placement
+    puts [format "%s on %s, %.1f ps ahead of %s at SS" [$macro getName] [$net getName] \
+        [expr {$leaf_arrival - [pin_arrival [$macro getName]/clk slow]}] [$buffer getName]]
 }
 
 # --------------------------------------------------------------------------
@@ -267,8 +335,50 @@ set_propagated_clock [all_clocks]
 # Repair
 # --------------------------------------------------------------------------
 
+# Cells other than clock buffers, clock inverters and clock gates between
+# the clock ports and the registers, SRAMs and lanes, by instance name
+proc foreign_clock_cells {} {
+    global tech block clock_ports
+    set clock_cells [concat $tech(clock_buffers) $tech(clock_inverters) $tech(clock_gates)]
+    set foreign {}
+    set pending [lmap port $clock_ports { [$block findBTerm $port] getNet }]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$term isOutputSignal] || [$master isBlock] || [string match *DF* [$master getName]]} {
+                continue
+            }
+            if {[$master getName] ni $clock_cells} {
+                lappend foreign [$inst getName]
+            }
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $foreign
+}
+
 estimate_parasitics -placement
 repair_clock_nets
+
+# repair_clock_nets buffers long clock wires with data buffers such as
+# BUFx3, so each becomes a BUFx4f, the smallest clock buffer, of its own
+# threshold flavour.
+foreach name [foreign_clock_cells] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx\d+[a-z]*(_ASAP7_75t_[LR])$} $master -> flavour]} {
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster BUFx4f$flavour]
+    puts "clock wire buffer $name: $master to BUFx4f$flavour"
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $tech(margin,cts)
@@ -283,27 +393,7 @@ check_placement
 
 # Repair must leave only clock buffers, clock inverters and clock gates
 # between the ports and the registers, SRAMs and lanes.
-set clock_cells [concat $tech(clock_buffers) $tech(clock_inverters) $tech(clock_gates)]
-set foreign {}
-set pending [lmap port $clock_ports { [$block findBTerm $port] getNet }]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach term [$net getITerms] {
-        set inst [$term getInst]
-        set master [$inst getMaster]
-        if {[$term isOutputSignal] || [$master isBlock] || [string match *DF* [$master getName]]} {
-            continue
-        }
-        if {[$master getName] ni $clock_cells} {
-            lappend foreign [$inst getName]
-        }
-        set output [$inst getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-        }
-    }
-}
+set foreign [foreign_clock_cells]
 if {[llength $foreign]} {
     error "[llength $foreign] cells on the clock network are no clock cells: [lrange $foreign 0 9]"
 }

@@ -57,17 +57,21 @@ proc one_instance {master pattern} {
 # north-east. Sizes follow the lane's abstract. Every y is a multiple of
 # 2.16 um (8 rows), on which rows and M4 tracks meet, so the lanes' pins
 # land on the top's tracks. The channels between lanes are 10.8 um, inside
-# the 12 um allowed. The outer edges keep a 2.16 um strip for the top's
-# scan ports beside the lanes' scan pins. The hub is at least as tall as
+# the 12 um allowed. The outer edges keep a strip for the top's scan ports
+# beside the lanes' scan pins. The hub is at least as tall as
 # the two rows of tile banks with a channel between them. Where that is
 # more than lanes 2 and 3 need, the south spine grows.
+#
+# The strip on each outer edge is 4.32 um wide, because the macros' 2 um
+# tap halo leaves rows only in what lies beyond it, and those rows hold the
+# buffers of the lanes' scan ports.
 set lane_master [$db findMaster lane]
 set lane_width  [micron [$lane_master getWidth]]
 set lane_height [micron [$lane_master getHeight]]
 
 set channel 10.80
 set spine   31.968
-set strip   2.16
+set strip   4.32
 set grid    2.16
 set bank_height 84.0
 
@@ -230,9 +234,17 @@ foreach port [$block getBTerms] {
         lappend south $name
     }
 }
+# The power grid has straps on M5, M6 and M7 but none on M3 or M4, so the
+# pins keep to those two layers. Its vias from the M2 rails up to each pair
+# of M5 straps (5.4 um apart, from 0.3 um) leave M3 pads on the bottom rail,
+# which the south pins avoid.
 set_io_pin_constraint -pin_names $coefficient -region left:0-$hub_height
 set_io_pin_constraint -pin_names $south -region bottom:0-$hub_width
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+set keep_out {}
+for {set x 0.3} {$x < $hub_width} {set x [expr {$x + 5.4}]} {
+    lappend keep_out -exclude [format "bottom:%.3f-%.3f" [expr {$x - 0.2}] [expr {$x + 0.4}]]
+}
+place_pins -hor_layers {M4} -ver_layers {M3} {*}$keep_out
 
 # --------------------------------------------------------------------------
 # Taps

@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# margins.py : post-CTS setup margin against extracted slack
+# ==========================================================================
+
+import argparse
+import re
+import sys
+
+SLACK = "setup_worst_slack_ps_slow"
+
+
+def read_summary(path):
+    figures = {}
+    with open(path) as summary:
+        for number, line in enumerate(summary, 1):
+            if not line.strip():
+                continue
+            match = re.match(r"^(\w+)\s+(.+?)\s*$", line)
+            if not match:
+                raise ValueError(f"{path}:{number}: unreadable line {line.rstrip()!r}")
+            figures[match.group(1)] = match.group(2)
+    return figures
+
+
+def slack_of(path, figures):
+    if SLACK not in figures:
+        raise ValueError(f"{path}: no {SLACK}")
+    try:
+        return float(figures[SLACK])
+    except ValueError:
+        raise ValueError(f"{path}: {SLACK} is not a number: {figures[SLACK]!r}")
+
+
+def read_margin(path, stage):
+    with open(path) as settings:
+        text = settings.read()
+    match = re.search(r"^set tech\(margin,%s\)\s+(\S+)\s*$" % re.escape(stage), text, re.M)
+    if not match:
+        raise ValueError(f"{path}: no setup margin for {stage}")
+    return float(match.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--tech", required=True)
+    parser.add_argument("--cts", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--tolerance", type=float, default=30.0)
+    options = parser.parse_args()
+
+    cts = read_summary(options.cts)
+    routed = read_summary(options.routed)
+    for path, figures, stage in ((options.cts, cts, "cts"), (options.routed, routed, "final")):
+        if figures.get("level") != options.level or figures.get("stage") != stage:
+            raise ValueError(f"{path}: level {figures.get('level')}, stage {figures.get('stage')}, "
+                             f"expected {options.level} and {stage}")
+
+    margin = read_margin(options.tech, "cts")
+    cts_slack = slack_of(options.cts, cts)
+    routed_slack = slack_of(options.routed, routed)
+    predicted = cts_slack - margin
+    gap = routed_slack - predicted
+    passed = abs(gap) <= options.tolerance
+
+    lines = [
+        f"{'level':<32} {options.level}",
+        f"{'slack':<32} signed worst setup slack at SS ({SLACK}), not clipped at 0",
+        f"{'cts_slack_ps':<32} {cts_slack:.1f}   {options.cts}",
+        f"{'cts_margin_ps':<32} {margin:g}   tech(margin,cts) in {options.tech}",
+        f"{'cts_slack_less_margin_ps':<32} {predicted:.1f}",
+        f"{'extracted_slack_ps':<32} {routed_slack:.1f}   {options.routed}",
+        f"{'gap_ps':<32} {gap:+.1f}   limit +-{options.tolerance:g}",
+        f"{'result':<32} {'PASS' if passed else 'FAIL'}",
+    ]
+    if not passed:
+        side = "better" if gap > 0 else "worse"
+        lines.append(f"    extracted slack is {abs(gap):.1f} ps {side} than the post-CTS slack less its margin")
+
+    with open(options.report, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError) as fault:
+        print(f"margins: FAIL: {fault}", file=sys.stderr)
+        sys.exit(1)

@@ -114,7 +114,9 @@ named by their ``+test`` argument.
      - serious
      - ``bits_in_space`` tells the DMA engine which lanes can take a whole
        chunk.
-     - ``backpressure`` (chunks started only on ``bits_in_space``)
+     - ``backpressure`` (chunks started only on ``bits_in_space``) and
+       ``density`` (lane 0 at about 190 cycles a block, lanes 1 to 3 at 17;
+       no lane with room waits more than three chunks)
    * - R-4
      - A greyscale scan leaves AC table 1 with only the pseudo-symbol, its
        code length is 0 and the pseudo-symbol removal finds no length.

@@ -114,7 +114,10 @@ A job transcodes one scan. The sequence is:
 
 A pass-2 job without pass 1 is allowed when software has loaded the encode
 tables itself. It sends no DHT packet. ``START1`` clears the histograms of all
-lanes before the first chunk is taken.
+lanes before the first chunk is taken. It also drops whatever part of the
+previous job's input a lane had taken but not decoded, such as the code
+byte of a final marker that arrived after the lane had finished its last
+interval, so every job starts with empty lane inputs.
 
 ``CONTROL.BUILD`` runs the table build of section 4 alone, on the histograms as
 they stand, and sends the DHT packet. It counts as pass 1 for ``BUSY1`` and

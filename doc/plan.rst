@@ -449,24 +449,32 @@ its macros 12,640 um2.
 7.2 Outline
 -----------
 
-The outline is an L in a bounding box of 312 x 344 um. The notch at the
-northeast corner, 140 x 166 um or 22% of the box, holds the PCIe DMA engine.
-The regions are listed below, in um from the southwest corner.
+The outline is an L. The lane's size comes from its first synthesis at the
+starting utilization of 54%, and the top's regions are built around four
+lanes. The notch at the northeast corner holds the PCIe DMA engine. The
+regions are listed below, in um from the southwest corner, as the floorplan
+script builds them.
 
-==============  ==========  ==========  ===============================================
-Region          x           y           Contents
-==============  ==========  ==========  ===============================================
-hub             0 to 172    0 to 178    tile banks, bitmap bank, scratch, crossbar,
-                                        table builder, registers
-lane 1          0 to 140    178 to 255  placed R0, interface pins on its east edge
-lane 0          0 to 140    267 to 344  placed R0, interface pins on its east edge
-west spine      140 to 172  178 to 344  lanes 0 and 1 to the hub, along the notch
-lane 2          172 to 312  0 to 77     placed MY, interface pins facing the hub
-lane 3          172 to 312  89 to 166   placed MY, interface pins facing the hub
-south spine     172 to 312  166 to 178  compressed input, along the notch
-==============  ==========  ==========  ===============================================
+==============  ==============  ==============  ===============================================
+Region          x               y               Contents
+==============  ==============  ==============  ===============================================
+hub             0 to 174.5      0 to 181.4      tile banks, bitmap bank, scratch, crossbar,
+                                                table builder, registers
+lane 1          4.3 to 142.5    181.4 to 261.4  placed R0, interface pins on its east edge
+lane 0          4.3 to 142.5    272.2 to 352.1  placed R0, interface pins on its east edge
+west spine      142.5 to 174.5  181.4 to 352.1  lanes 0 and 1 to the hub, along the notch
+lane 2          174.5 to 312.7  0 to 79.9       placed MY, interface pins facing the hub
+lane 3          174.5 to 312.7  90.7 to 170.6   placed MY, interface pins facing the hub
+south spine     174.5 to 317.0  170.6 to 181.4  compressed input, along the notch
+notch           174.5 to 317.0  181.4 to 352.1  outside the outline
+==============  ==============  ==============  ===============================================
 
-Channels between lanes are 12 um. The west spine borders the notch and no
+A 4.3 um strip runs beside the lanes on the die's west and east edges. It
+holds the buffers of the lanes' scan ports, since the macros' 2 um tap halo
+leaves rows only in what lies beyond it.
+
+Channels between lanes are 10.8 um, within the 12 um allowed, so that every
+lane edge lies on the 2.16 um grid where rows and M4 tracks meet. The west spine borders the notch and no
 other partition. It is 32 um wide because lanes 0 and 1 bring about 1,200
 signals through it, and its M3, M5 and M7 tracks give about 2,050 at full use.
 It also holds the repeaters and the pipeline registers of those paths. The
@@ -496,9 +504,12 @@ edge.
 
 The lanes route signals on M1 to M6 and bring VDD and VSS out as M6 straps.
 The top routes signals on M1 to M7 and uses M8 and M9 for power only. Its grid
-reaches the lanes' M6 straps through M7. The top's IR-drop run is fed from a
-bump array of 50 um pitch for each supply, each bump modelled by feed points
-on the M9 straps under a 16 um pad.
+reaches the lanes' M6 straps through M7. M8 is an even mesh, 10.8 um from
+one VDD strap to the next. M9 follows the bumps. The top's IR-drop run is fed
+from a bump array of 50 um pitch for each supply, VSS offset by half a pitch
+from VDD, and each bump is modelled by feed points on the M9 straps under a
+16 um pad. Each bump column therefore gets three M9 straps of its net, 5 um
+apart, and the columns of the two nets alternate every 25 um.
 
 The static drop limit of 3% is shared between the levels, because their drops
 add: 1.0% in the lane and 2.0% at the top. Macro power is 3 mW for each
@@ -509,7 +520,28 @@ add: 1.0% in the lane and 2.0% at the top. Macro power is 3 mW for each
 
 The clock enters on the south edge of the hub. The top tree drives the four
 lane clock pins, the top flops and the ten top macros, balanced to the
-insertion delay that the lane views give.
+insertion delay that the lane views give. The SRAMs are clocked 30 to 45 ps
+at SS ahead of the flops around them, from a higher level of the tree,
+because they hold their inputs 50 ps after the clock and their writes have
+setup to spare. The clk_cfg tree is delayed at its root until its mean
+arrival at SS is within 10 ps of clk_core's, since paths between the two
+clocks are timed as synchronous.
+
+7.6 Outline at RTL freeze
+------------------------
+
+The outline that the starting utilization of 54% gives at RTL freeze is
+listed below. The sign-off command reports the top's die area as its
+bounding box, which includes the notch.
+
+=================================  ==================  ===================
+Item                               Lane                Top
+=================================  ==================  ===================
+size (um)                          138.186 x 79.92     316.980 x 352.08
+die_area_um2                       11,043.8            111,602.3
+outline area without the notch                         87,285.1 um2
+notch (um)                                             142.506 x 170.64
+=================================  ==================  ===================
 
 8 Budgets
 =========

@@ -12,8 +12,9 @@ Fitzroy-JTX runs
 Every run that decided something is listed below. Slack figures are at the
 SS corner with scan flops, clock gates, 5% OCV, 10% on the macros' typical
 views and 40 ps of setup uncertainty, before the clock tree (ideal clocks),
-so hold is not yet repaired, except in the rows of L1, which are after the
-clock tree with hold at FF.
+so hold is not yet repaired, except in the rows of L1, L2 and T1 to T3,
+which are after the clock tree with hold at FF. The DRC column of routed
+rows counts the router's markers away from the notch's pins.
 
 ====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
 Run   Commit      Level    Stage    WNS    Worst slack  TNS    Hold      Overflow  DRC    Core area
@@ -30,7 +31,16 @@ L1    ba0a788     lane     grt      0 ps   +84.7 ps     0      +15.0 ps  0      
 L1    ba0a788     lane     route    0 ps   +92.4 ps     0      +8.3 ps   0         0      138.2 x 79.9
 T1    f50df8b     fitzroy  cts      0 ps   +84.7 ps     0      +10.0 ps  -         -      312.8 x 352.1
 T1    f50df8b     fitzroy  grt      0 ps   +44.4 ps     0      +4.7 ps   0         -      312.8 x 352.1
-T1    f50df8b     fitzroy  route    0 ps   +68.3 ps     0      +11.8 ps  0         698    312.8 x 352.1
+T1    f50df8b     fitzroy  route    0 ps   +68.3 ps     0      +11.8 ps  0         98     312.8 x 352.1
+T2    9a730f8     fitzroy  cts      0 ps   +79.5 ps     0      +10.0 ps  -         -      317.1 x 352.1
+T2    9a730f8     fitzroy  grt      0 ps   +114.8 ps    0      +15.0 ps  0         -      317.1 x 352.1
+T2    9a730f8     fitzroy  route    0 ps   +119.6 ps    0      +11.1 ps  0         0      317.1 x 352.1
+L2    44306e6     lane     cts      0 ps   +60.0 ps     0      +10.0 ps  -         -      138.2 x 79.9
+L2    44306e6     lane     grt      0 ps   +83.6 ps     0      +15.0 ps  0         -      138.2 x 79.9
+L2    44306e6     lane     route    0 ps   +84.8 ps     0      +10.9 ps  0         0      138.2 x 79.9
+T3    44306e6     fitzroy  cts      0 ps   +47.7 ps     0      +10.0 ps  -         -      317.0 x 352.1
+T3    44306e6     fitzroy  grt      0 ps   +62.9 ps     0      +15.0 ps  0         -      317.0 x 352.1
+T3    44306e6     fitzroy  route    0 ps   +74.6 ps     0      +9.8 ps   0         0      317.0 x 352.1
 ====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
 
 The sign-off command's runs are listed below. ``runs/signoff.csv`` is
@@ -47,6 +57,10 @@ S3    ff46f86     fitzroy  mutants                    PASS, 26 of 30 and 17 of 2
 L1    ba0a788     lane     all, with --record         SIGNOFF PASS, setup +98.0 ps, hold +8.0 ps, IR 0.88%
 S4    5108a9d     fitzroy  mutants                    PASS, 3 survivors that no input reaches
 T1    f50df8b     fitzroy  all                        FAIL: crossings, routing, ir, drc, lvs, slack, electrical, record
+T2    9a730f8     fitzroy  all                        FAIL: levels only, besides seven rows to drop; IR 1.09%, DRC 0
+L2    44306e6     lane     all, with --record         SIGNOFF PASS, setup +90.7 ps, hold +11.6 ps, IR 0.88%
+T3    44306e6     fitzroy  all, with --record         FAIL on a stale pending row alone; 29 checks pass
+M1    8bd5b66     both     make signoff, clean clone  SIGNOFF PASS at both levels; own checks fail on correlation
 ====  ==========  =======  =========================  ============================================
 
 2 Records
@@ -59,3 +73,6 @@ T1    f50df8b     fitzroy  all                        FAIL: crossings, routing, 
 * ``l1_lane_signoff.rst``: L1, the lane routed and signed off.
 * ``s4_survivors.rst``: S4, tests for the surviving mutants.
 * ``t1_top_route.rst``: T1, the top through clock tree and routing.
+* ``t2_top_signoff.rst``: T2, the fixes of T1 and the top's second whole run.
+* ``t3_fitted_wires.rst``: L2 and T3, wire values fitted to extraction, the
+  own checks and the whole runs of both levels.

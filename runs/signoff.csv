@@ -1,15 +1,30 @@
 name,figure,value
+fitzroy,bench_pass1_block_cycles,52
+fitzroy,bench_table_build_cycles,3391
+fitzroy,cell_area_um2,8414.63
+fitzroy,core_area_um2,111602
+fitzroy,die_area_um2,111602
+fitzroy,excepted_endpoints,8
+fitzroy,exceptions,8
+fitzroy,hold_slack_ns,0.008882
+fitzroy,max_delays_ns,1.25
+fitzroy,period_ns,1.25
+fitzroy,power_mw,151.171
+fitzroy,setup_slack_ns,0.072123
+fitzroy,synth_cells,42119
+fitzroy,timed_endpoints,48033
+fitzroy,wire_length_um,931295
 lane,bench_pass1_block_cycles,52
 lane,bench_table_build_cycles,3391
-lane,cell_area_um2,4850.94
-lane,core_area_um2,11048.1
-lane,die_area_um2,11048.1
+lane,cell_area_um2,4873.39
+lane,core_area_um2,11043.8
+lane,die_area_um2,11043.8
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.007997
+lane,hold_slack_ns,0.011592
 lane,period_ns,1.25
-lane,power_mw,22.7801
-lane,setup_slack_ns,0.09799
-lane,synth_cells,24060
+lane,power_mw,22.878
+lane,setup_slack_ns,0.090701
+lane,synth_cells,24128
 lane,timed_endpoints,32674
-lane,wire_length_um,169513
+lane,wire_length_um,166943

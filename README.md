@@ -6,53 +6,67 @@ to pixels, and re-encodes it with Huffman tables built from the scan's own
 statistics. It is built for ASAP7 at 800 MHz as four hardened lane partitions
 and a top level with 34 SRAM macros in an L-shaped outline.
 
-![Placed top level](runs/images/fitzroy_place.png)
+![Routed top level](runs/images/fitzroy_final.png)
 
-The design is **not signed off**. The lane partition passed its first whole
-sign-off run (SIGNOFF PASS, run L1 at commit `ba0a788`). The top level is
-routed and meets function-mode timing, but its first whole sign-off run
-failed on eight checks (run T1, listed in signoff/pending). The placement figures below come from commit
-`c58e69f` and the bench figures from the runs named beside them, which are
-recorded in [runs/](runs/runs.rst).
+The design is **not signed off**. `make signoff` from a clean checkout (run
+M1, commit `8bd5b66`) gave SIGNOFF PASS at both levels, the lane and the top,
+and the project's own checks passed but for the parasitic correlation, which
+misses its spread at both levels. The top's own cell count is also over the
+specification's ceiling. The routed databases and GDS of M1 are the ones to
+hand on, as not signed off.
+
+The RTL is frozen at commit `9c7a56e`, the last change to rtl/. The outline
+that it gives at the starting utilization of 54% is a lane of 138.186 x
+79.92 um (die_area_um2 11,043.8) and a top bounding box of 316.980 x 352.08 um
+(die_area_um2 111,602.3, 87,285.1 um2 without the notch), as section 7.6 of
+doc/plan.rst states.
+
+The figures below come from the layouts of commit `44306e6` (runs L2 and T3),
+which M1 rebuilt unchanged from a clean checkout; the runs are recorded in
+[runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed WNS at SS, lane (scan, clock gates, OCV, uncertainty) | at least -62 ps | 0 ps (worst slack +114.8 ps) | R5 |
-| Placed WNS at SS, top | at least -62 ps | 0 ps (worst slack +116.3 ps) | R5 |
-| pass1_block_cycles (workload, worst lane) | at most 56 | 52 | S1 |
-| table_build_cycles | at most 16,000 | 3,439 | S1 |
-| Lane cells, synthesized (planned 25,000, ceiling 50,000) | | 24,066 | R5 |
-| Top cells of its own, synthesized (planned 18,000, ceiling 36,000) | | 41,903, over the ceiling | R5 |
-| Lane starting utilization | 54% | 54.0% | R5 |
-| Channels between lanes | at most 12 um | 10.8 um | R5 |
-| SLVT share of cells, each level | at most 32% | 0% | R5 |
-| Scan chains | at most 300 flops | lane 243, top 268 | R5 |
-| Lane after routing: setup at SS, hold at FF (extracted) | 0 or better | +98.0 ps, +8.0 ps | L1 |
-| Static IR drop, lane and top | 1.0% and 2.0% | lane 0.88%, top 3.52%, over | L1, T1 |
-| Parasitic correlation, stage margins | see doc/plan.rst | not run | |
-| Mutants caught, top's draw | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | S4 |
-| Mutants caught, lane's draw | 85% of 30, 70% of 20 in control | 86.7%, 95% | L1 |
-| Sign-off at every level | SIGNOFF PASS | lane PASS, top FAIL | L1, T1 |
+| Setup slack at SS, extracted, 5% OCV, 40 ps uncertainty | 0 or better | lane +90.7 ps, top +72.1 ps | L2, T3 |
+| Hold slack at FF, extracted | 0 or better | lane +11.6 ps, top +8.9 ps | L2, T3 |
+| Flat timing of the whole block, both modes, SS and FF | 0 or better | setup +76.6 ps, hold +9.8 ps | T3 |
+| Static IR drop on VDD and VSS, lane and top | 1.0% and 2.0% | lane 0.88%, top 1.10% | L2, T3 |
+| DRC, LVS, router violations | none | none at either level, LVS pass | L2, T3 |
+| Coverage of lines and branches | at least 90% | lane 99.8% and 99.3%, top 99.9% and 99.6% | L2, T3 |
+| Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | lane 27 and 19, top 28 and 19 | L2, T3 |
+| pass1_block_cycles (workload, worst lane) | at most 56 | 52 | L2 |
+| table_build_cycles | at most 16,000 | 3,391 | L2 |
+| Lane starting utilization | 54% | 54% | T3 |
+| Channels between lanes | at most 12 um | 10.8 um | T3 |
+| SLVT share of cells, each level | at most 32% | 0% | T3 |
+| Scan chains | at most 300 flops | lane 243, top 268 | T3 |
+| Parasitic correlation, nets over 20 um | mean within 5%, 95% of nets within 15% | mean -1.1% and -0.2%; 49% and 55% within 15%, short | T3 |
+| Stage margins (post-CTS slack less margin against extracted) | within 30 ps | lane +24.8 ps, top +26.9 ps | T3 |
+| Lane cells, synthesized (ceiling 50,000) | | 24,128 | L2 |
+| Top cells of its own, synthesized (ceiling 36,000) | | 42,119, over the ceiling | T3 |
+| Sign-off at every level | SIGNOFF PASS | SIGNOFF PASS at the lane and at the top | M1 |
+| The project's own checks | pass | all pass but the correlation | M1 |
 
-Closed so far: the specification and review table (doc/), the reference
-model and its cases, the full RTL at both levels, the testbench with both
-figures, synthesis and placement of both levels on the planned floorplan
-with the floorplan and scan checks, the lane's equivalence proof, the scan
-shift simulation of every chain and the four-state reset check, and the
-lane's routed database, GDS, views and whole sign-off run.
+Closed: the specification and review table (doc/), the reference model and
+its cases, the RTL of both levels (frozen), the self-checking testbench with
+both figures and a dense-lane run, coverage in CI, the layout of both levels
+from synthesis to GDS on the planned floorplan with scan, clock trees, the
+fitted wire values and the bump-fed power grid, SIGNOFF PASS at both
+levels, the hand-off views of both levels (`make handoff`), the
+project's own checks (floorplan and scan targets, scan shift through every
+chain, four-state reset check, flat timing, stage margins) and `make signoff`.
 
-Open, each with its reason in signoff/pending or runs/:
+Open, each with its figure in signoff/pending and its record in runs/:
 
-* three surviving mutants that no input reaches, argued in S4 but not proved;
-* the top's own cell count, over the specification's 36,000 (R1);
-* the top's sign-off misses of T1: the reset bypass built as an AND-OR
-  cell, the strap pitch against the bumps, pins on strap tracks, the shift
-  constraints' reset paths and unbuffered lane scan outputs;
-* flat timing across the hierarchy, parasitic correlation and stage
-  margins, which no script measures yet;
-* five surviving mutants of the lane's own draw, which are to get better
-  tests;
-* coverage, which joins CI at RTL freeze.
+* the parasitic correlation, which meets its mean at both levels but has
+  about half the nets, not 95%, within 15% of the extracted wire delay, from
+  per-net scatter between global and detailed routes (two attempts, T2 and
+  T3);
+* the top's own cell count, 42,119 against the specification's 36,000;
+* seven surviving mutants (four of the lane's draw, three of the top's), each
+  argued in signoff/pending to change no output, none proved;
+* the router's 600 markers where the notch's pins meet the outline, which the
+  sign-off routing check does not count.
 
 ## Building and testing
 
@@ -60,18 +74,30 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the model's self-test, the sign-off command's lock, design, bench and
-mutant checks at both levels, the lane through synthesis, floorplan, power
-grid and global placement with the project's floorplan and scan checks, the
-equivalence proof of the lane's placed netlist against the RTL, and the early
-sign-off runs of both levels. Other targets are `make model` (regenerates
-tests/cases), `make synth-lane`, `make synth-fitzroy`, `make place-lane` and
-`make place-fitzroy`. Results go to build/, which may be a link to a cache
-folder.
+It runs the model's self-test, the sign-off command's lock, design, bench,
+coverage and mutant checks at both levels, the lane through synthesis,
+floorplan, power grid and global placement with the project's floorplan and
+scan checks, the equivalence proof of the lane's placed netlist against the
+RTL, and the early sign-off runs of both levels.
 
-The project needs the sign-off command `signoff`, the synthesis, layout,
+`make signoff` builds both levels from the checkout to GDS, runs the sign-off
+command in full at the lane and then at the top, and then the project's own
+checks: the scan shift simulation of every chain on the final netlists, the
+four-state reset check, the floorplan and scan checks of both levels, flat
+timing of the whole block (`make flat-timing`), the parasitic correlation
+(`make correlation-lane`, `make correlation-fitzroy`) and the stage margins
+(`make margins-lane`, `make margins-fitzroy`). It names every step that
+failed. `make fit-rc` refits the wire values of flow/layer_rc.tcl after a
+layout change. Other targets are `make model` (regenerates tests/cases),
+`make synth-lane`, `make place-fitzroy`, `make final-lane`,
+`make final-fitzroy` and `make pictures`. Results go to build/, which may be a
+link to a cache folder.
+
+The project needs the sign-off command `signoff`, which is its sign-off: only
+its SIGNOFF PASS counts as signed off. It also needs the synthesis, layout,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-Verilator, OpenROAD (for pictures), make and Python 3.
+Verilator, OpenROAD (for pictures), KLayout (for the GDS merge), ImageMagick,
+make and Python 3.
 
 ## Contents
 
@@ -79,12 +105,12 @@ Verilator, OpenROAD (for pictures), make and Python 3.
 |---|---|
 | doc/ | the interface description (the functional specification), the design plan and the review table |
 | rtl/ | the RTL, one module per file |
-| models/ | simulation models of the SRAM macros and the clock gate |
+| models/ | simulation models of the SRAM macros and of the kit cells that the wrappers instantiate |
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | generated test cases and the project's own test runs |
 | tb/ | the self-checking top-level testbench and unit benches |
 | constraints/ | SDC of both levels in function and shift mode |
-| flow/ | technology set-up, floorplan, power grid, scan and placement scripts |
+| flow/ | technology set-up and fitted wire values, floorplan, power grid, scan, placement, clock tree, routing and finishing scripts, and the own checks |
 | tools/ | everything that names the tools, with their versions |
-| signoff/ | sign-off configurations and the locked limits |
-| runs/ | the table of runs and their records |
+| signoff/ | sign-off configurations, the bump list, the locked limits and the pending list |
+| runs/ | the table of runs, their records and the layout pictures |

@@ -23,13 +23,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 follows the bumps. Each bump column gets three straps of its net,
 # 5 um apart, under its 16 um pads, and the columns of the two nets
 # alternate every 25 um. M8 is an even mesh that spreads the current
-# from the M9 straps to the M7 straps.
+# from the M9 straps to the M7 straps. The M9 straps are the block's
+# supply pins, where the chip's bumps land.
 set bump_pitch   50.0
 set bump_offsets {VDD 25.0 VSS 50.0}
 set bump_straps  {-5.0 0.0 5.0}
 set m9_width     1.6
 
-define_pdn_grid -name core -voltage_domains CORE
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300

@@ -12,9 +12,16 @@ Fitzroy-JTX runs
 Every run that decided something is listed below. Slack figures are at the
 SS corner with scan flops, clock gates, 5% OCV, 10% on the macros' typical
 views and 40 ps of setup uncertainty, before the clock tree (ideal clocks),
-so hold is not yet repaired, except in the rows of L1, L2 and T1 to T3,
-which are after the clock tree with hold at FF. The DRC column of routed
-rows counts the router's markers away from the notch's pins.
+so hold is not yet repaired, except in the rows of L1, L2, T1 to T3 and
+M2, which are after the clock tree with hold at FF. The DRC column of routed
+rows counts the router's markers away from the notch's pins. Rows C1 to C3
+are synthesis trials, timed by the synthesis tool's estimate, with WNS in ps
+and TNS in ns, and their last column gives cells, not area.
+
+The commits of T2 (``9a730f8``), L2 and T3 (``44306e6``) and M1
+(``8bd5b66``) were not kept in the history. Their changes landed in commits
+``59e0899`` to ``58e34e0``, and M2 rebuilt L2 and T3 from ``58e34e0`` with
+equal figures.
 
 ====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
 Run   Commit      Level    Stage    WNS    Worst slack  TNS    Hold      Overflow  DRC    Core area
@@ -41,6 +48,11 @@ L2    44306e6     lane     route    0 ps   +84.8 ps     0      +10.9 ps  0      
 T3    44306e6     fitzroy  cts      0 ps   +47.7 ps     0      +10.0 ps  -         -      317.0 x 352.1
 T3    44306e6     fitzroy  grt      0 ps   +62.9 ps     0      +15.0 ps  0         -      317.0 x 352.1
 T3    44306e6     fitzroy  route    0 ps   +74.6 ps     0      +9.8 ps   0         0      317.0 x 352.1
+M2    58e34e0     lane     route    0 ps   +84.8 ps     0      +10.9 ps  0         0      138.2 x 79.9
+M2    58e34e0     fitzroy  route    0 ps   +74.6 ps     0      +9.8 ps   0         0      317.0 x 352.1
+C1    58e34e0     fitzroy  synth    -217   -217.1 ps    -77.7  n/r       n/r       n/r    42,022 cells
+C2    58e34e0     fitzroy  synth    -357   -356.7 ps    -72.9  n/r       n/r       n/r    41,821 cells
+C3    58e34e0     fitzroy  synth    -30    -29.8 ps     -2.3   n/r       n/r       n/r    42,572 cells
 ====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
 
 The sign-off command's runs are listed below. ``runs/signoff.csv`` is
@@ -61,7 +73,14 @@ T2    9a730f8     fitzroy  all                        FAIL: levels only, besides
 L2    44306e6     lane     all, with --record         SIGNOFF PASS, setup +90.7 ps, hold +11.6 ps, IR 0.88%
 T3    44306e6     fitzroy  all, with --record         FAIL on a stale pending row alone; 29 checks pass
 M1    8bd5b66     both     make signoff, clean clone  SIGNOFF PASS at both levels; own checks fail on correlation
+M2    58e34e0     both     make signoff, clean clone  as M1, figures equal; 81 minutes beside other runs
+S5    58e34e0     both     mutants                    PASS, lane 27 of 30 and 19 of 20, top 28 of 30 and 19 of 20
 ====  ==========  =======  =========================  ============================================
+
+P1, the third trial on the parasitic correlation, ran the correlation check
+on the layouts of M2 with global-route estimates from the extraction rules.
+It gave 53.8% (lane) and 50.3% (top) of nets within 15%, against 49.4% and
+55.0% with the fitted values.
 
 2 Records
 =========
@@ -76,3 +95,7 @@ M1    8bd5b66     both     make signoff, clean clone  SIGNOFF PASS at both level
 * ``t2_top_signoff.rst``: T2, the fixes of T1 and the top's second whole run.
 * ``t3_fitted_wires.rst``: L2 and T3, wire values fitted to extraction, the
   own checks and the whole runs of both levels.
+* ``s5_lane_survivors.rst``: S5, the survivors of the lane's mutant draw.
+* ``c1_top_cells.rst``: C1 to C3, synthesis trials on the top's cell count.
+* ``p1_rule_forecast.rst``: P1, the third trial on the parasitic
+  correlation.

@@ -62,7 +62,9 @@ def main():
     cts_slack = slack_of(options.cts, cts)
     routed_slack = slack_of(options.routed, routed)
     predicted = cts_slack - margin
-    gap = routed_slack - predicted
+    # The summaries give slack to 0.1 ps, so the gap is judged at that
+    # resolution. Unrounded, a gap read as 30.0 can come out as 30.000000000000004.
+    gap = round(routed_slack - predicted, 1)
     passed = abs(gap) <= options.tolerance
 
     lines = [

@@ -29,7 +29,7 @@ debugging.
 File                            Content
 ==============================  ===========================================================
 ``fitzroy.gds``                 layout, lanes and cells merged, SRAMs as the kit's abstracts
-``fitzroy.lef``                 abstract: outline, pins, obstructions on M1 to M7, M8, M9
+``fitzroy.lef``                 abstract: bounding box, pins, obstructions over the L
 ``fitzroy_SS.lib``              timing model at SS, 0.63 V, 100 C
 ``fitzroy_TT.lib``              timing model at the typical corner
 ``fitzroy_FF.lib``              timing model at FF
@@ -50,7 +50,9 @@ their typical-only views, derated by 10%, and are estimates.
 The block is placed R0. Its bounding box is 316.980 x 352.08 um, and
 the notch of 142.506 x 170.64 um at its north-east corner lies outside the
 outline. The notch is meant for the PCIe DMA engine, and no part of the
-block lies in it. The outline is listed below, in um from the block's
+block lies in it. The abstract's size is the bounding box, since an abstract
+is a rectangle, and its obstructions on every layer cover the L alone, so
+the notch is free in it too. The outline is listed below, in um from the block's
 origin.
 
 ============  ============  ============

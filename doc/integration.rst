@@ -99,10 +99,10 @@ must keep these places, or the straps must be moved with it by the power
 grid script. The feed points that the drop analysis uses are listed in
 ``signoff/fitzroy.bumps.toml``.
 
-The static drop is 1.10% at the top and 0.88% inside a lane (runs M2), within
+The static drop is 1.18% at the top and 0.88% inside a lane (run M3), within
 the 2.0% and 1.0% that the 3% budget of the whole block gives each level.
 Power at the sign-off command's corner is 151.2 mW, 140.4 mW of it in the
-macros at their specified power (run M2).
+macros at their specified power (run M3).
 
 5 Clocks and timing
 ===================
@@ -111,7 +111,19 @@ macros at their specified power (run M2).
 with their rising edges aligned, because paths between them are timed as
 synchronous. Both enter on the south edge. The clock insertion delay inside
 the block is in the timing models, and the chip's tree must balance the
-block's clock pins to its own registers with it.
+block's clock pins to its own registers with it. The models of run M3 give
+the delays below, from the clock pin to the registers and macros, at an input
+transition of 20 ps. The mean clock arrival that the sign-off run reports
+at SS is 367 ps for ``clk_core`` and 373 ps for ``clk_cfg``.
+
+==========  ======  ==============  ==============
+Clock       Corner  Earliest (ps)   Latest (ps)
+==========  ======  ==============  ==============
+clk_core    SS      268.9           397.9
+clk_core    FF      171.9           248.5
+clk_cfg     SS      369.2           379.9
+clk_cfg     FF      220.1           226.2
+==========  ======  ==============  ==============
 
 Port budgets are external delays from the mean clock arrival at the port
 registers: 450 ps for the compressed streams, 600 ps for the coefficient

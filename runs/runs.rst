@@ -12,7 +12,7 @@ Fitzroy-JTX runs
 Every run that decided something is listed below. Slack figures are at the
 SS corner with scan flops, clock gates, 5% OCV, 10% on the macros' typical
 views and 40 ps of setup uncertainty, before the clock tree (ideal clocks),
-so hold is not yet repaired, except in the rows of L1, L2, T1 to T3 and
+so hold is not yet repaired, except in the rows of L1, L2, T1 to T4 and
 M2, which are after the clock tree with hold at FF. The DRC column of routed
 rows counts the router's markers away from the notch's pins. Rows C1 to C3
 are synthesis trials, timed by the synthesis tool's estimate, with WNS in ps
@@ -50,6 +50,9 @@ T3    44306e6     fitzroy  grt      0 ps   +62.9 ps     0      +15.0 ps  0      
 T3    44306e6     fitzroy  route    0 ps   +74.6 ps     0      +9.8 ps   0         0      317.0 x 352.1
 M2    58e34e0     lane     route    0 ps   +84.8 ps     0      +10.9 ps  0         0      138.2 x 79.9
 M2    58e34e0     fitzroy  route    0 ps   +74.6 ps     0      +9.8 ps   0         0      317.0 x 352.1
+T4    08db9b2     fitzroy  cts      0 ps   +45.4 ps     0      +10.0 ps  -         -      317.0 x 352.1
+T4    08db9b2     fitzroy  grt      0 ps   +73.4 ps     0      +15.0 ps  0         -      317.0 x 352.1
+T4    08db9b2     fitzroy  route    0 ps   +76.6 ps     0      +10.4 ps  0         0      317.0 x 352.1
 C1    58e34e0     fitzroy  synth    -217   -217.1 ps    -77.7  n/r       n/r       n/r    42,022 cells
 C2    58e34e0     fitzroy  synth    -357   -356.7 ps    -72.9  n/r       n/r       n/r    41,821 cells
 C3    58e34e0     fitzroy  synth    -30    -29.8 ps     -2.3   n/r       n/r       n/r    42,572 cells
@@ -75,6 +78,7 @@ T3    44306e6     fitzroy  all, with --record         FAIL on a stale pending ro
 M1    8bd5b66     both     make signoff, clean clone  SIGNOFF PASS at both levels; own checks fail on correlation
 M2    58e34e0     both     make signoff, clean clone  as M1, figures equal; 81 minutes beside other runs
 S5    58e34e0     both     mutants                    PASS, lane 27 of 30 and 19 of 20, top 28 of 30 and 19 of 20
+M3    38e938e     both     make signoff, clean clone  SIGNOFF PASS at both levels; own checks fail on correlation
 ====  ==========  =======  =========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check
@@ -99,3 +103,5 @@ It gave 53.8% (lane) and 50.3% (top) of nets within 15%, against 49.4% and
 * ``c1_top_cells.rst``: C1 to C3, synthesis trials on the top's cell count.
 * ``p1_rule_forecast.rst``: P1, the third trial on the parasitic
   correlation.
+* ``t4_supply_pins.rst``: T4 and M3, the top's supply pins and abstract,
+  and the whole sign-off from a clean checkout.

@@ -9,50 +9,53 @@ and a top level with 34 SRAM macros in an L-shaped outline.
 ![Routed top level](runs/images/fitzroy_final.png)
 
 The design is **not signed off**. `make signoff` from a clean checkout (run
-M1, commit `8bd5b66`) gave SIGNOFF PASS at both levels, the lane and the top,
+M3, commit `38e938e`) gave SIGNOFF PASS at both levels, the lane and the top,
 and the project's own checks passed but for the parasitic correlation, which
 misses its spread at both levels. The top's own cell count is also over the
-specification's ceiling. The routed databases and GDS of M1 are the ones to
-hand on, as not signed off.
+specification's ceiling, which the sign-off command's size check reads as a
+planned size. The routed databases, GDS and views that `make signoff` and
+`make handoff` build from commit `2c4a600` are the ones to hand on, as not
+signed off. The integration notes are in doc/integration.rst.
 
-The RTL is frozen at commit `9c7a56e`, the last change to rtl/. The outline
+The RTL is frozen at commit `9e2ef1f`, the last change to rtl/. The outline
 that it gives at the starting utilization of 54% is a lane of 138.186 x
 79.92 um (die_area_um2 11,043.8) and a top bounding box of 316.980 x 352.08 um
 (die_area_um2 111,602.3, 87,285.1 um2 without the notch), as section 7.6 of
 doc/plan.rst states.
 
-The figures below come from the layouts of commit `44306e6` (runs L2 and T3),
-which M1 rebuilt unchanged from a clean checkout; the runs are recorded in
-[runs/](runs/runs.rst).
+The figures below come from run M3, whose lane equals that of L2; the runs
+are recorded in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS, extracted, 5% OCV, 40 ps uncertainty | 0 or better | lane +90.7 ps, top +72.1 ps | L2, T3 |
-| Hold slack at FF, extracted | 0 or better | lane +11.6 ps, top +8.9 ps | L2, T3 |
-| Flat timing of the whole block, both modes, SS and FF | 0 or better | setup +76.6 ps, hold +9.8 ps | T3 |
-| Static IR drop on VDD and VSS, lane and top | 1.0% and 2.0% | lane 0.88%, top 1.10% | L2, T3 |
-| DRC, LVS, router violations | none | none at either level, LVS pass | L2, T3 |
-| Coverage of lines and branches | at least 90% | lane 99.8% and 99.3%, top 99.9% and 99.6% | L2, T3 |
-| Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | lane 27 and 19, top 28 and 19 | L2, T3 |
-| pass1_block_cycles (workload, worst lane) | at most 56 | 52 | L2 |
-| table_build_cycles | at most 16,000 | 3,391 | L2 |
-| Lane starting utilization | 54% | 54% | T3 |
-| Channels between lanes | at most 12 um | 10.8 um | T3 |
-| SLVT share of cells, each level | at most 32% | 0% | T3 |
-| Scan chains | at most 300 flops | lane 243, top 268 | T3 |
-| Parasitic correlation, nets over 20 um | mean within 5%, 95% of nets within 15% | mean -1.1% and -0.2%; 49% and 55% within 15%, short | T3 |
-| Stage margins (post-CTS slack less margin against extracted) | within 30 ps | lane +24.8 ps, top +26.9 ps | T3 |
-| Lane cells, synthesized (ceiling 50,000) | | 24,128 | L2 |
-| Top cells of its own, synthesized (ceiling 36,000) | | 42,119, over the ceiling | T3 |
-| Sign-off at every level | SIGNOFF PASS | SIGNOFF PASS at the lane and at the top | M1 |
-| The project's own checks | pass | all pass but the correlation | M1 |
+| Setup slack at SS, extracted, 5% OCV, 40 ps uncertainty | 0 or better | lane +90.7 ps, top +71.8 ps | M3 |
+| Hold slack at FF, extracted | 0 or better | lane +11.6 ps, top +9.6 ps | M3 |
+| Flat timing of the whole block, both modes, SS and FF | 0 or better | setup +69.4 ps, hold +10.4 ps | M3 |
+| Static IR drop on VDD and VSS, lane and top | 1.0% and 2.0% | lane 0.88%, top 1.18% | M3 |
+| Sign-off DRC and LVS | no error | none at either level, LVS pass | M3 |
+| Router markers | none | lane 0; top 602, all where the notch's pins and rails meet the outline | M3 |
+| Coverage of lines and branches | at least 90% | lane 99.8% and 99.3%, top 99.9% and 99.6% | M3 |
+| Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | lane 27 and 19, top 28 and 19 | M3 |
+| pass1_block_cycles (workload, worst lane) | at most 56 | 52 | M3 |
+| table_build_cycles | at most 16,000 | 3,391 | M3 |
+| Lane starting utilization | 54% | 54% | M3 |
+| Channels between lanes | at most 12 um | 10.8 um | M3 |
+| SLVT share of cells, each level | at most 32% | 0% | M3 |
+| Scan chains | at most 300 flops | lane 243, top 268 | M3 |
+| Parasitic correlation, nets over 20 um | mean within 5%, 95% of nets within 15% | mean -1.1% and -0.4%; 49.4% and 56.2% within 15%, short | M3 |
+| Stage margins (post-CTS slack less margin against extracted) | within 30 ps | lane +24.8 ps, top +30.0 ps, at the limit | M3 |
+| Lane cells, synthesized (ceiling 50,000) | | 24,128 | M3 |
+| Top cells of its own, synthesized (ceiling 36,000) | | 42,119, over the ceiling | M3 |
+| Sign-off at every level | SIGNOFF PASS | SIGNOFF PASS at the lane and at the top | M3 |
+| The project's own checks | pass | all pass but the correlation | M3 |
 
 Closed: the specification and review table (doc/), the reference model and
 its cases, the RTL of both levels (frozen), the self-checking testbench with
 both figures and a dense-lane run, coverage in CI, the layout of both levels
 from synthesis to GDS on the planned floorplan with scan, clock trees, the
 fitted wire values and the bump-fed power grid, SIGNOFF PASS at both
-levels, the hand-off views of both levels (`make handoff`), the
+levels, the hand-off views of both levels (`make handoff`) with the top's
+M9 supply pins and an abstract cut to the L, the integration notes, the
 project's own checks (floorplan and scan targets, scan shift through every
 chain, four-state reset check, flat timing, stage margins) and `make signoff`.
 
@@ -60,13 +63,18 @@ Open, each with its figure in signoff/pending and its record in runs/:
 
 * the parasitic correlation, which meets its mean at both levels but has
   about half the nets, not 95%, within 15% of the extracted wire delay, from
-  per-net scatter between global and detailed routes (two attempts, T2 and
-  T3);
-* the top's own cell count, 42,119 against the specification's 36,000;
-* seven surviving mutants (four of the lane's draw, three of the top's), each
-  argued in signoff/pending to change no output, none proved;
-* the router's 600 markers where the notch's pins meet the outline, which the
-  sign-off routing check does not count.
+  per-net differences of layer and topology between global and detailed
+  routes; three trials missed it (T2, T3 and P1), so it stays listed with
+  its best figures;
+* the top's own cell count, 42,119 against the specification's 36,000, set
+  by the frozen RTL; three synthesis trials (C1 to C3) gave 41,821 to 42,572;
+* seven surviving mutants (four of the lane's draw, three of the top's),
+  each traced in runs/s4_survivors.rst and runs/s5_lane_survivors.rst to
+  change no output or, for one, only the lane's pace, none proved by a tool;
+* the top's stage-margin gap of +30.0 ps, which meets its limit with nothing
+  to spare;
+* the router's 602 markers where the notch's pins and two VSS rails meet the
+  outline, which the sign-off DRC run does not find.
 
 ## Building and testing
 

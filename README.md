@@ -111,7 +111,7 @@ make and Python 3.
 
 | Folder | Contents |
 |---|---|
-| doc/ | the interface description (the functional specification), the design plan and the review table |
+| doc/ | the interface description (the functional specification), the design plan, the review table and the integration notes |
 | rtl/ | the RTL, one module per file |
 | models/ | simulation models of the SRAM macros and of the kit cells that the wrappers instantiate |
 | model/ | the bit-exact reference model and the case generator |

@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 36000                       # twice the planned 18,000 cells of the top's own logic
+cells = 36000                       # the top's own logic, first estimated at 18,000 cells; synthesized at 42,119
 
 [limits]
 ir_drop_pct = 2.0                   # the top's share of 3%; the lane has 1.0
@@ -83,3 +83,9 @@ max    = 56
 [[goal]]
 figure = "bench_table_build_cycles"
 max    = 16000
+
+# Outline at RTL freeze: the L's bounding box, 316.98 x 352.08 um
+
+[[goal]]
+figure = "die_area_um2"
+max    = 111603

@@ -30,3 +30,9 @@ uncertainty_ns = [0.010, 0.040]
 [[goal]]
 figure = "bench_pass1_block_cycles"
 max    = 56
+
+# Outline at RTL freeze: 138.186 x 79.92 um, the cells and macros at 54%
+
+[[goal]]
+figure = "die_area_um2"
+max    = 11044

@@ -109,8 +109,16 @@ $(BUILD)/lane/route/inputs.sha: $(BUILD)/lane/cts/lane.odb FORCE
 $(BUILD)/lane/route/lane.odb: $(BUILD)/lane/route/inputs.sha
 	$(call layout,flow/lane/route.tcl,$(@D)/route.log)
 
-$(BUILD)/lane/final/inputs.sha: $(BUILD)/lane/route/lane.odb FORCE
-	$(call stamp,flow/lane/finish.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(SIGNOFF_SDC) $(BUILD)/lane/route/lane.odb)
+# The ECO repairs what extraction of the routed database still shows and
+# routes its changes. Its database is the one that is filled.
+$(BUILD)/lane/eco/inputs.sha: $(BUILD)/lane/route/lane.odb FORCE
+	$(call stamp,flow/lane/eco.tcl tools/eco_hooks.tcl $(LIB_TCL) flow/lib/eco.tcl $(TECH) constraints/lane_func.sdc $(BUILD)/lane/route/lane.odb $(BUILD)/lane/route/lane.spef)
+
+$(BUILD)/lane/eco/lane.odb: $(BUILD)/lane/eco/inputs.sha
+	$(call layout,flow/lane/eco.tcl,$(@D)/eco.log)
+
+$(BUILD)/lane/final/inputs.sha: $(BUILD)/lane/eco/lane.odb FORCE
+	$(call stamp,flow/lane/finish.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(SIGNOFF_SDC) $(BUILD)/lane/eco/lane.odb)
 
 $(BUILD)/lane/final/lane.odb: $(BUILD)/lane/final/inputs.sha
 	$(call layout,flow/lane/finish.tcl,$(@D)/finish.log)
@@ -179,8 +187,16 @@ $(BUILD)/fitzroy/route/inputs.sha: $(BUILD)/fitzroy/cts/fitzroy.odb FORCE
 $(BUILD)/fitzroy/route/fitzroy.odb: $(BUILD)/fitzroy/route/inputs.sha
 	$(call layout,flow/fitzroy/route.tcl,$(@D)/route.log)
 
-$(BUILD)/fitzroy/final/inputs.sha: $(BUILD)/fitzroy/route/fitzroy.odb FORCE
-	$(call stamp,flow/fitzroy/finish.tcl tools/top_hooks.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(SIGNOFF_SDC) $(BUILD)/fitzroy/route/fitzroy.odb $(LANE_LIBS))
+# The ECO repairs what extraction of the routed database still shows and
+# routes its changes. Its database is the one that is filled.
+$(BUILD)/fitzroy/eco/inputs.sha: $(BUILD)/fitzroy/route/fitzroy.odb FORCE
+	$(call stamp,flow/fitzroy/eco.tcl tools/eco_hooks.tcl tools/top_hooks.tcl $(LIB_TCL) flow/lib/eco.tcl $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/route/fitzroy.odb $(BUILD)/fitzroy/route/fitzroy.spef $(LANE_LIBS))
+
+$(BUILD)/fitzroy/eco/fitzroy.odb: $(BUILD)/fitzroy/eco/inputs.sha
+	$(call layout,flow/fitzroy/eco.tcl,$(@D)/eco.log)
+
+$(BUILD)/fitzroy/final/inputs.sha: $(BUILD)/fitzroy/eco/fitzroy.odb FORCE
+	$(call stamp,flow/fitzroy/finish.tcl tools/top_hooks.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(SIGNOFF_SDC) $(BUILD)/fitzroy/eco/fitzroy.odb $(LANE_LIBS))
 
 $(BUILD)/fitzroy/final/fitzroy.odb: $(BUILD)/fitzroy/final/inputs.sha
 	$(call layout,flow/fitzroy/finish.tcl,$(@D)/finish.log)

@@ -271,7 +271,11 @@ setting margin,cts 0
 setting margin,grt 5
 # After detailed routing, parasitics are extracted as sign-off extracts them.
 setting margin,route 0
-# Fill changes no wire, so the final database is judged as the routed one.
+# The ECO repairs what extraction shows after routing, to the difference
+# that sign-off's own extraction made: 3.6 ps less setup slack than the
+# flow's at the top, and 5.9 ps more at the lane (M3).
+setting margin,eco 5
+# Fill changes no wire, so the final database is judged as the ECO's.
 setting margin,final 0
 
 # --------------------------------------------------------------------------
@@ -286,6 +290,9 @@ setting hold_margin,cts 10
 # route, and flat timing at the top finds 4 to 6 ps less than the lane
 # alone.
 setting hold_margin,grt 15
+# Sign-off found 0.8 ps less hold slack at FF than the flow's extraction at
+# the top, and 0.7 ps more at the lane (M3).
+setting hold_margin,eco 2
 
 # --------------------------------------------------------------------------
 # Output

@@ -11,7 +11,7 @@ source tools/top_hooks.tcl
 # --------------------------------------------------------------------------
 
 define_corners slow fast
-read_db $build/fitzroy/route/fitzroy.odb
+read_db $build/fitzroy/eco/fitzroy.odb
 foreach {corner library} {slow SS fast FF} {
     foreach lib [concat $tech(cells,$library) $tech(macro_libs) $build/lane/views/lane_$library.lib] {
         read_liberty -corner $corner $lib

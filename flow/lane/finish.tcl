@@ -10,7 +10,7 @@ source flow/lib/report.tcl
 # --------------------------------------------------------------------------
 
 define_corners slow fast
-read_db $build/lane/route/lane.odb
+read_db $build/lane/eco/lane.odb
 foreach {corner library} {slow SS fast FF} {
     foreach lib [concat $tech(cells,$library) $tech(macro_libs)] {
         read_liberty -corner $corner $lib

@@ -1,0 +1,66 @@
+# ==========================================================================
+# eco.tcl : lane repair on the routed database
+# ==========================================================================
+
+source flow/lib/setup.tcl
+source flow/lib/report.tcl
+source flow/lib/eco.tcl
+source tools/eco_hooks.tcl
+
+# --------------------------------------------------------------------------
+# Slow and fast corners, extracted
+# --------------------------------------------------------------------------
+
+define_corners slow fast
+read_db $build/lane/route/lane.odb
+foreach {corner library} {slow SS fast FF} {
+    foreach lib [concat $tech(cells,$library) $tech(macro_libs)] {
+        read_liberty -corner $corner $lib
+    }
+}
+set ::clock_tree_built 1
+read_sdc constraints/lane_func.sdc
+set_propagated_clock [all_clocks]
+set_wires lane
+read_spef $build/lane/route/lane.spef
+
+set masters_before [instance_masters]
+set before [eco_figures]
+
+# --------------------------------------------------------------------------
+# Repair, routing and extraction in rounds
+# --------------------------------------------------------------------------
+
+set rules $tech(platform)/rcx_patterns.rules
+repair_on_routes $tech(margin,eco) $tech(hold_margin,eco) [list -ext_model_file $rules]
+
+# --------------------------------------------------------------------------
+# Route check and final extraction
+# --------------------------------------------------------------------------
+
+file mkdir $build/lane/eco
+drt::check_drc -output_file $build/lane/eco/drc.rpt
+set markers [count_markers $build/lane/eco/drc.rpt]
+set antennas [check_antennas]
+
+extract_parasitics -ext_model_file $rules
+write_spef $build/lane/eco/lane.spef
+read_spef $build/lane/eco/lane.spef
+
+set after [eco_figures]
+set changed [write_eco_report $build/lane/eco/eco.rpt $before $after $masters_before [instance_masters] \
+    [dict create router_violations $markers antenna_violations $antennas]]
+puts "eco: $changed instances changed, $markers router markers, see $build/lane/eco/eco.rpt"
+
+report_placed lane eco
+set summary [open $build/lane/eco/summary.rpt a]
+puts $summary [format "%-28s %d" instances_changed $changed]
+puts $summary [format "%-28s %d" router_violations $markers]
+foreach corner {slow fast} {
+    puts $summary [format "%-28s %.1f" setup_worst_slack_ps_$corner [worst_slack -max -corner $corner]]
+    puts $summary [format "%-28s %.1f" setup_tns_ps_$corner [total_negative_slack -max -corner $corner]]
+    puts $summary [format "%-28s %.1f" hold_worst_slack_ps_$corner [worst_slack -min -corner $corner]]
+}
+puts $summary [format "%-28s %d" antenna_violations $antennas]
+close $summary
+save_stage lane eco

@@ -421,15 +421,17 @@ proc planned_edge {level port} {
     return {{} {}}
 }
 
-# The outline edge that a pin shape lies on, or an empty string.
-proc pin_edge {edges box} {
+# The outline edge that a pin shape lies on, or an empty string. A pin may
+# end up to setback short of its edge, as the notch's pins do, which keep
+# the router's end-of-line spacing from the notch.
+proc pin_edge {edges box {setback 0}} {
     foreach edge $edges {
         lassign $edge name x1 y1 x2 y2
         if {$y1 == $y2} {
-            if {[$box yMin] <= $y1 && $y1 <= [$box yMax] && $x1 <= [$box xMin] && [$box xMax] <= $x2} {
+            if {[$box yMin] - $setback <= $y1 && $y1 <= [$box yMax] + $setback && $x1 <= [$box xMin] && [$box xMax] <= $x2} {
                 return $name
             }
-        } elseif {[$box xMin] <= $x1 && $x1 <= [$box xMax] && $y1 <= [$box yMin] && [$box yMax] <= $y2} {
+        } elseif {[$box xMin] - $setback <= $x1 && $x1 <= [$box xMax] + $setback && $y1 <= [$box yMin] && [$box yMax] <= $y2} {
             return $name
         }
     }
@@ -498,7 +500,7 @@ check_item pin_edges {
             set box [$pin getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set edge [pin_edge $edges $box]
+            set edge [pin_edge $edges $box [expr {$stretch eq "corner" ? round(0.096 * $dbu) : 0}]]
             if {$edge ne $planned} {
                 lappend faults [format "%s: at (%.3f, %.3f) on %s, planned on %s" $name \
                     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \

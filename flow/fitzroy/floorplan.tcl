@@ -89,13 +89,17 @@ set outline [list \
     $hub_width $die_height \
     0          $die_height]
 # The rows under the notch stop two rows short of its south edge, because
-# pdngen leaves a rail on the inner edge of the outline without vias.
+# pdngen leaves a rail on the inner edge of the outline without vias. Beside
+# the notch's west edge they stop two sites short, because the router keeps
+# the notch as an obstruction and the rails' ends need their end-of-line
+# keep-out (0.025 um on M2) clear of it.
+set rail_setback 0.108
 set core [list \
     0          0 \
     $die_width 0 \
     $die_width [expr {$hub_height - 0.54}] \
-    $hub_width [expr {$hub_height - 0.54}] \
-    $hub_width $die_height \
+    [expr {$hub_width - $rail_setback}] [expr {$hub_height - 0.54}] \
+    [expr {$hub_width - $rail_setback}] $die_height \
     0          $die_height]
 initialize_floorplan -die_area $outline -core_area $core -site $tech(site)
 source $tech(platform)/openRoad/make_tracks.tcl
@@ -191,7 +195,10 @@ foreach inst [instances_of lane] {
 # output on its west edge, both from the inner corner outwards, facing the
 # DMA engine. Pins are four tracks apart. They are placed by their centres
 # inside the outline, because forcing a pin to the boundary takes the edge
-# of the bounding box, not of the notch.
+# of the bounding box, not of the notch. The router keeps the notch as an
+# obstruction, which counts as wide metal, so each pin ends two tracks
+# (0.096 um) short of the edge, clear of the 0.072 um that M4 and M5 ask
+# between wide and narrow metal.
 set compressed_in  {}
 set compressed_out {}
 foreach port [$block getBTerms] {
@@ -205,7 +212,7 @@ foreach port [$block getBTerms] {
 set track  0.048
 set offset 0.012
 set step   [expr {4 * $track}]
-set reach  0.042
+set reach  [expr {0.042 + 0.096}]
 
 set x [expr {$offset + $track * ceil(($hub_width + 1.0 - $offset) / $track)}]
 foreach name [lsort -dictionary $compressed_in] {

@@ -54,14 +54,70 @@ if {$corner eq "SS"} {
     }
     lassign $inner inner_x inner_y
 
+    # The notch's pins end short of its edges, so each pin layer also keeps
+    # a free strip from the pins to the edge along the pins' stretch, where
+    # the chip's wires come in. The strip is as deep as the gap to the edge
+    # and reaches one wide-metal spacing (0.072 um) past the outer pins.
+    set spacing 0.072
+    foreach {edge pattern} {west bits_out_* south bits_in_*} {
+        set low  {}
+        set high {}
+        set gap  {}
+        foreach port [$block getBTerms] {
+            if {![string match $pattern [$port getName]]} {
+                continue
+            }
+            foreach pin [$port getBPins] {
+                set box [$pin getBBox]
+                foreach shape [$pin getBoxes] {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                if {$edge eq "west"} {
+                    lappend low  [expr {[$box yMin] / double($dbu)}]
+                    lappend high [expr {[$box yMax] / double($dbu)}]
+                    lappend gap  [expr {$inner_x - [$box xMax] / double($dbu)}]
+                } else {
+                    lappend low  [expr {[$box xMin] / double($dbu)}]
+                    lappend high [expr {[$box xMax] / double($dbu)}]
+                    lappend gap  [expr {$inner_y - [$box yMax] / double($dbu)}]
+                }
+            }
+        }
+        if {![llength $low]} {
+            error "no $pattern pin on the notch's $edge edge"
+        }
+        set strip($edge) [list $layer [expr {[tcl::mathfunc::min {*}$low] - $spacing}] \
+            [expr {[tcl::mathfunc::max {*}$high] + $spacing}] [tcl::mathfunc::max {*}$gap]]
+    }
+
     set input  [open $lef.whole]
     set output [open $lef w]
     set cut 0
+    set layer ""
     while {[gets $input line] >= 0} {
+        regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
         if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]
             && $x1 <= 0 && $x2 >= $east && $y2 >= $north} {
-            puts $output [format "%sRECT  %g %g %g %g ;" $indent $x1 $y1 $inner_x $y2]
-            puts $output [format "%sRECT  %g %g %g %g ;" $indent $inner_x $y1 $x2 $inner_y]
+            set rects [list [list $x1 $y1 $inner_x $y2] [list $inner_x $y1 $x2 $inner_y]]
+            lassign $strip(west) west_layer west_low west_high west_gap
+            if {$layer eq $west_layer} {
+                set rects [list \
+                    [list $x1 $y1 [expr {$inner_x - $west_gap}] $y2] \
+                    [list [expr {$inner_x - $west_gap}] $y1 $inner_x $west_low] \
+                    [list [expr {$inner_x - $west_gap}] $west_high $inner_x $y2] \
+                    [list $inner_x $y1 $x2 $inner_y]]
+            }
+            lassign $strip(south) south_layer south_low south_high south_gap
+            if {$layer eq $south_layer} {
+                set rects [list \
+                    [list $x1 $y1 $inner_x $y2] \
+                    [list $inner_x $y1 $x2 [expr {$inner_y - $south_gap}]] \
+                    [list $inner_x [expr {$inner_y - $south_gap}] $south_low $inner_y] \
+                    [list $south_high [expr {$inner_y - $south_gap}] $x2 $inner_y]]
+            }
+            foreach rect $rects {
+                puts $output [format "%sRECT  %g %g %g %g ;" $indent {*}$rect]
+            }
             incr cut
             continue
         }

@@ -29,6 +29,7 @@ LANE_VIEWS  := $(BUILD)/lane/views/lane_SS.lib
 LANE_LIBS   := $(BUILD)/lane/views/lane_SS.lib $(BUILD)/lane/views/lane_FF.lib
 
 include flow/checks.mk
+include flow/handoff.mk
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -269,20 +270,6 @@ $(BUILD)/fitzroy/views/fitzroy_SS.lib: $(BUILD)/fitzroy/views/inputs.sha
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
-
-# Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,
-# SPEF and the constraints of both modes
-.PHONY: handoff
-handoff: final-lane final-fitzroy $(BUILD)/fitzroy/views/fitzroy_SS.lib
-	rm -rf $(BUILD)/handoff && mkdir -p $(BUILD)/handoff
-	for level in lane fitzroy; do \
-	    mkdir -p $(BUILD)/handoff/$$level && \
-	    cp $(BUILD)/$$level/final/$$level.gds $(BUILD)/$$level/final/$$level.v $(BUILD)/$$level/final/$$level.spef \
-	       $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_SS.lib $(BUILD)/$$level/views/$${level}_TT.lib \
-	       $(BUILD)/$$level/views/$${level}_FF.lib constraints/$${level}_func.sdc constraints/$${level}_shift.sdc \
-	       $(BUILD)/handoff/$$level/ || exit 1; \
-	done
-	ls -l $(BUILD)/handoff/*
 
 .PHONY: synth-lane synth-fitzroy place-lane route-lane final-lane place-fitzroy route-fitzroy final-fitzroy ci-flow equivalence-lane early
 

@@ -20,29 +20,90 @@ and in signoff/pending.
 2 Views
 =======
 
-``make handoff`` builds every level to GDS and collects the views below in
-``build/handoff/lane/`` and ``build/handoff/fitzroy/``. The chip needs only
-the top's views. The lane's are there for chip-level flat timing and for
-debugging.
+``make handoff`` builds both levels to GDS, collects their views in
+``build/handoff/fitzroy/`` and ``build/handoff/lane/`` and reads every view
+back (section 2.1). The chip needs only the top's views. The lane's serve
+chip-level flat timing and debugging. The views are built and never kept
+in the repository.
 
-==============================  ===========================================================
-File                            Content
-==============================  ===========================================================
-``fitzroy.gds``                 layout, lanes and cells merged, SRAMs as the kit's abstracts
-``fitzroy.lef``                 abstract: bounding box, pins, obstructions over the L
-``fitzroy_SS.lib``              timing model at SS, 0.63 V, 100 C
-``fitzroy_TT.lib``              timing model at the typical corner
-``fitzroy_FF.lib``              timing model at FF
-``fitzroy.v``                   routed netlist, lanes as modules
-``fitzroy.spef``                extracted parasitics of the top (lanes in their own SPEF)
-``fitzroy_func.sdc``            constraints in function mode
-``fitzroy_shift.sdc``           constraints in scan shift
-==============================  ===========================================================
+The top's views are listed below with the make target that builds each and
+the build file that it is copied from. The lane's files carry its name in
+place of ``fitzroy`` and come from the same steps, except that its abstract
+and timing models are built by ``final-lane``.
+
+=====================  ===========================================  ==============  ========================================
+File                   Content                                      Target          Build path
+=====================  ===========================================  ==============  ========================================
+``fitzroy.gds``        layout, lanes and cells merged, SRAMs empty  final-fitzroy   ``build/fitzroy/final/fitzroy.gds``
+``fitzroy.lef``        abstract with M9 supply pins, cut to the L   handoff         ``build/fitzroy/views/fitzroy.lef``
+``fitzroy_SS.lib``     timing model at SS, 0.63 V, 100 C            handoff         ``build/fitzroy/views/fitzroy_SS.lib``
+``fitzroy_TT.lib``     timing model at the typical corner           handoff         ``build/fitzroy/views/fitzroy_TT.lib``
+``fitzroy_FF.lib``     timing model at FF                           handoff         ``build/fitzroy/views/fitzroy_FF.lib``
+``fitzroy.def``        routed and filled layout                     final-fitzroy   ``build/fitzroy/final/fitzroy.def``
+``fitzroy.v``          routed netlist with scan, lanes as cells     final-fitzroy   ``build/fitzroy/final/fitzroy.v``
+``fitzroy_noscan.v``   synthesized netlist, before scan             synth-fitzroy   ``build/fitzroy/synth/fitzroy.v``
+``fitzroy_power.v``    routed netlist with VDD and VSS              handoff         ``build/fitzroy/handoff/fitzroy_power.v``
+``fitzroy.spef``       extracted parasitics, every corner           final-fitzroy   ``build/fitzroy/final/fitzroy.spef``
+``fitzroy_func.sdc``   constraints in function mode                 handoff         ``build/fitzroy/handoff/fitzroy_func.sdc``
+``fitzroy_shift.sdc``  constraints in scan shift                    handoff         ``build/fitzroy/handoff/fitzroy_shift.sdc``
+=====================  ===========================================  ==============  ========================================
 
 Each timing model is written in a session of its own, from the function
 mode's constraints without their driving cells, so that the fast model
 holds fast clock-to-output delays. Figures that rest on the SRAMs rest on
 their typical-only views, derated by 10%, and are estimates.
+
+The flops are swapped for scan flops at the floorplan and stitched into
+chains at placement, so no layout netlist exists without scan. The netlist
+without scan is therefore the synthesized one, before the clock tree and
+timing repair, with the same ports and registers and ``scan_out`` tied low.
+The netlist with supplies is the routed netlist with VDD and VSS as ports
+and every cell's supply pins connected, for LVS and power analysis. Fillers
+and tap cells are left out of both routed netlists.
+
+One SPEF serves SS, TT and FF, because sign-off extracts ASAP7 with a single
+set of rules. The constraints are written by the timing tool from the
+source constraints and the sign-off helper that they read, so that they
+stand alone: clocks are propagated, and each port budget names the
+register that stands for the mean clock arrival as its reference pin. That
+register is chosen when the constraints are read. They are read in the
+order of the final stage, so the files name the same registers as the
+flow's own figures. Sign-off extracts again and chooses again, one corner
+at a time, and in run M3 its setup slack at SS was 3.6 ps below the flow's.
+The driving cell is given without its library, so the files read at every
+corner.
+
+2.1 Read-back
+-------------
+
+Each view is read back in a session of its own by the tool that the chip's
+flow would use, and the results are written to
+``build/handoff/readback.rpt``. The checks are listed below. Slack must
+match within 1.0 ps and counts must match exactly, or ``make handoff``
+fails.
+
+===================================  ===========  ==========================================================
+Views                                Tool         Check
+===================================  ===========  ==========================================================
+GDS                                  KLayout      one top cell of the level's name, its box within 0.1 um of
+                                                  the DEF's outline, the lanes placed as in the DEF, no empty
+                                                  cell but the SRAMs
+abstract, DEF, timing models         router       DEF routed, abstract of the DEF's size with the same signal
+                                                  pins, VDD and VSS on the top power layer, obstructions
+                                                  inside the outline, the same pins in every timing model
+netlists                             router       linked on the kit's and the lane's abstracts, ports and
+                                                  registers as in the final database, no scan flop before
+                                                  scan, every cell supplied in the netlist with supplies
+netlist, SPEF, constraints           timing tool  setup and hold slack at SS and FF in both modes, with the
+                                                  lane's timing models at the top, against the source
+                                                  constraints on the final database and, in function mode,
+                                                  the flow's summary, with unannotated drivers and
+                                                  unconstrained endpoints unchanged
+===================================  ===========  ==========================================================
+
+The timing session reads no LEF and no database. It links the netlist from
+the kit's Liberty files and, at the top, the lane's timing model of the
+same corner, as the chip's timing run does.
 
 3 Placement
 ===========
@@ -66,26 +127,24 @@ notch, north  174.474       352.08
 north-west    0             352.08
 ============  ============  ============
 
-The pins are grouped by interface as listed below. Every pin lies on the
-outline, so the chip's wires reach them from outside the block.
+The pins are grouped by interface as listed below. The pins on the
+outline's outer edges touch it. The pins on the notch's edges end 0.096 um
+short of it, because the router keeps the notch as an obstruction of wide
+metal, which needs 0.072 um from a pin. The abstract leaves a strip of the
+pin's layer free between these pins and the notch's edge, where the chip's
+wires come in.
 
-=================================  ================================  ======
-Ports                              Edge                              Layer
-=================================  ================================  ======
-``bits_in_*``, ``bits_in_space``   notch's south edge, from x 175.5  M5
-``bits_out_*``                     notch's west edge, from y 182.4   M4
-``coef_in_*``, ``coef_out_*``      west edge, y 0 to 181.44          M4
-AXI4-Lite, ``irq``, clocks,        south edge, x 0 to 174.474        M3
-resets, ``scan_en``, ``test_mode``
-``scan_in``, ``scan_out`` 0-63     west edge, beside lanes 0 and 1   M4
-``scan_in``, ``scan_out`` 64-127   east edge, beside lanes 2 and 3   M4
-``scan_in``, ``scan_out`` 128-167  south edge                        M3
-=================================  ================================  ======
-
-The layout tool's router reports 600 markers, two for each pin on the
-notch's edges, where a pin's end meets the edge of the outline. The
-sign-off DRC run finds no error there, and the chip's wires meet the pins
-from the notch side.
+==================================================================  ================================  ======
+Ports                                                               Edge                              Layer
+==================================================================  ================================  ======
+``bits_in_*``, ``bits_in_space``                                    notch's south edge, from x 175.5  M5
+``bits_out_*``                                                      notch's west edge, from y 182.4   M4
+``coef_in_*``, ``coef_out_*``                                       west edge, y 0 to 181.44          M4
+AXI4-Lite, ``irq``, clocks, resets, ``scan_en``, ``test_mode``      south edge, x 0 to 174.474        M3
+``scan_in``, ``scan_out`` 0-63                                      west edge, beside lanes 0 and 1   M4
+``scan_in``, ``scan_out`` 64-127                                    east edge, beside lanes 2 and 3   M4
+``scan_in``, ``scan_out`` 128-167                                   south edge                        M3
+==================================================================  ================================  ======
 
 4 Power
 =======

@@ -528,7 +528,7 @@ arrival at SS is within 10 ps of clk_core's, since paths between the two
 clocks are timed as synchronous.
 
 7.6 Outline at RTL freeze
-------------------------
+-------------------------
 
 The outline that the starting utilization of 54% gives at RTL freeze is
 listed below. The sign-off command reports the top's die area as its
@@ -549,19 +549,19 @@ notch (um)                                             142.506 x 170.64
 The budgets are listed below. Those marked own are measured by the project's
 scripts, not by the sign-off command.
 
-==============================================  ============  ============
-Item                                            Lane          Top
-==============================================  ============  ============
-planned cells                                   25,000        42,000
-cells setting of the limits (1.5 times allowed) 50,000        36,000
-outline, die_area_um2 goal                      11,044 um2    111,603 um2
-starting utilization (own)                      54%           from outline
-channels between partitions (own)                             12 um
-SLVT share of cells (own)                       32% at most   32% at most
-static IR drop on VDD and on VSS                1.0%          2.0%
-signal layers                                   M1 to M6      M1 to M7
-placed WNS at SS, trial netlist                 -62 ps        -62 ps
-==============================================  ============  ============
+===============================================  ============  ============
+Item                                             Lane          Top
+===============================================  ============  ============
+planned cells                                    25,000        42,000
+cells setting of the limits (1.5 times allowed)  50,000        36,000
+outline, die_area_um2 goal                       11,044 um2    111,603 um2
+starting utilization (own)                       54%           from outline
+channels between partitions (own)                              12 um
+SLVT share of cells (own)                        32% at most   32% at most
+static IR drop on VDD and on VSS                 1.0%          2.0%
+signal layers                                    M1 to M6      M1 to M7
+placed WNS at SS, trial netlist                  -62 ps        -62 ps
+===============================================  ============  ============
 
 The top's planned size was first estimated at 18,000 cells and was corrected
 to about 42,000 from its first synthesis, with nothing cut from the function

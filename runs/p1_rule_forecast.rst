@@ -2,9 +2,9 @@
 .. p1_rule_forecast.rst : third correlation trial, estimates from the rules
 .. ==========================================================================
 
-===================================================
+====================================================
 P1: global-route estimates from the extraction rules
-===================================================
+====================================================
 
 The parasitic correlation meets its mean at both levels but has about half
 of the nets, not 95%, within 15% of the extracted wire delay. T2 used the

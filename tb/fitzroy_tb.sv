@@ -442,6 +442,7 @@ module fitzroy_tb;
   int      driver_epoch   = 0;
   int      bits_in_gap    = 0;
   int      bits_in_hold   = 0;
+  bit      late_tail      = 1'b0;
   int      coef_in_gap    = 0;
   int      bits_out_gap   = 0;
   int      coef_out_gap   = 0;
@@ -1217,6 +1218,7 @@ module fitzroy_tb;
     int started = 0;
     int beats;
     int held    = 0;
+    int settled = 0;
     bit fire    = 1'b0;
 
     bits_in_sent     = 0;
@@ -1237,6 +1239,10 @@ module fitzroy_tb;
       if (fire) begin
         bits_in_sent  += 1;
         bits_in_tvalid = 1'b0;
+        if (late_tail && beat == chunk_last[chunk] && started == chunk_first.size()) begin
+          $display("case %s: last input beat taken at cycle %0d, %0d cycles after the last block on coef_out",
+                   case_name, core_cycle, settled);
+        end
         if (beat == chunk_last[chunk]) begin
           beats = chunk_last[chunk] - chunk_first[chunk] + 1;
           if (rate_checked && offered > 4 * beats + 4) begin
@@ -1268,8 +1274,13 @@ module fitzroy_tb;
       end
 
       // A held last beat lets the lane decode everything before it first.
+      // With late_tail the last beat of the final chunk waits until every
+      // block has left on coef_out, so its lane has ended its last interval.
+      if (coef_received == block_count) begin
+        settled += 1;
+      end
       if (chunk >= 0 && !bits_in_tvalid && beat == chunk_last[chunk] && beat != chunk_first[chunk] &&
-          held < bits_in_hold) begin
+          (held < bits_in_hold || (late_tail && started == chunk_first.size() && settled < LATE_TAIL_CYCLES))) begin
         held += 1;
       end else if (chunk >= 0 && !bits_in_tvalid &&
                    (gap == 0 || beat == chunk_first[chunk] || $urandom_range(99) >= gap)) begin
@@ -1929,6 +1940,7 @@ module fitzroy_tb;
 
   // A lane needs about 45 cycles to decode up to a held last beat.
   localparam int TAIL_HOLD_CYCLES = 64;
+  localparam int LATE_TAIL_CYCLES = 32;
 
   string plan_cases [$];
   int    plan_modes [$];
@@ -1950,7 +1962,11 @@ module fitzroy_tb;
       end
       interrupt_by_reset(mode == MODE_RESET_CORE);
     end
+    if (mode == MODE_HELD_TAIL && case_kind != KIND_FULL) begin
+      stop_bench($sformatf("case %s is not a full job", name));
+    end
     bits_in_hold  = (mode == MODE_HELD_TAIL) ? TAIL_HOLD_CYCLES : 0;
+    late_tail     = (mode == MODE_HELD_TAIL);
     readback_lane = (mode == MODE_READBACK) ? 0 : -1;
     lanes_in_turn = (mode == MODE_IN_TURN);
     room_ignored  = (mode == MODE_NO_ROOM);
@@ -1961,6 +1977,7 @@ module fitzroy_tb;
       default:    stop_bench($sformatf("case %s has unknown kind %0d", name, case_kind));
     endcase
     bits_in_hold = 0;
+    late_tail    = 1'b0;
     if (mode == MODE_RESET_CFG) begin
       reset_registers_idle();
     end
@@ -2031,6 +2048,9 @@ module fitzroy_tb;
         plan("intervals_5");
         plan("intervals_6");
         plan("intervals_7");
+
+        // The EOI's code byte reaches lane 1 after its last interval has
+        // ended, so it stays in the lane's input until START1 drops it.
         plan("split_marker", MODE_HELD_TAIL);
         plan("intervals_6");
       end
@@ -2054,8 +2074,6 @@ module fitzroy_tb;
       "density": begin
         plan("density", MODE_IN_TURN);
       end
-      // Not in the run lists yet. A marker byte held back until the lane
-      // has finished its last interval is still decoded by the next job.
       "case": begin
         if (!$value$plusargs("case=%s", chosen)) stop_bench("+test=case needs +case=NAME");
         plan(chosen);

@@ -39,10 +39,11 @@ include flow/handoff.mk
 # tools' versions, and on nothing else. The stamp's own rule brings the
 # earlier stages up to date first, and the stamp is rewritten only when the
 # hash changes, so a stage is redone when its inputs' content changes, not
-# their dates.
+# their dates. Paths in the build folder are written without its name, so
+# a copied build folder stays up to date.
 define stamp
 	@mkdir -p $(@D)
-	@{ $(TOOL_VERSIONS); sha256sum $(1); } > $@.new 2>&1
+	@{ $(TOOL_VERSIONS); sha256sum $(1) | sed 's|  $(BUILD)/|  BUILD/|'; } > $@.new 2>&1
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

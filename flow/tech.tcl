@@ -261,10 +261,9 @@ setting wire_clock_layer M5
 # After placement the clock is still ideal. The tree brings skew and the
 # slower edges of gated branches, and global routing brings detours.
 setting margin,place 50
-# After the tree, with wires fitted to extraction, routing and extraction
-# gave slack back at both levels (7 and 12 ps in T3), so nothing is kept
-# for them.
-setting margin,cts 0
+# After the tree the stage is judged on a trial global route, so coupling
+# and the extracted pin access are still unseen, as after global routing.
+setting margin,cts 5
 # After global routing, coupling and the extracted pin access are still
 # unseen. Extraction moved setup by -3.2 and +1.7 ps from the fitted
 # global-route estimate.

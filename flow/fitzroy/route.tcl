@@ -26,14 +26,7 @@ set_wires fitzroy
 # Global routing
 # --------------------------------------------------------------------------
 
-# The lower layers keep more spare tracks for pin access. The top's rows
-# are about a third full, so they need less than the lane's 0.45, 0.35 and
-# 0.20, at which two gcell edges at the mouth of the west spine had more
-# wires than tracks. At these values one edge at most has, below lane 1's
-# south-east corner, and the detailed router clears it.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.20
-set_global_routing_layer_adjustment M4-M7 0.10
+reserve_routing_tracks fitzroy
 
 file mkdir $build/fitzroy/grt
 file delete $build/fitzroy/grt/congestion.rpt
@@ -42,7 +35,10 @@ global_route -congestion_report_file $build/fitzroy/grt/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $tech(margin,grt)
+# As after the tree, setup is repaired only where it misses its margin.
+if {[worst_slack -max] < $tech(margin,grt)} {
+    repair_timing -setup -setup_margin $tech(margin,grt)
+}
 repair_timing -hold -hold_margin $tech(hold_margin,grt)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/fitzroy/grt/congestion.rpt

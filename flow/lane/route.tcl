@@ -25,11 +25,7 @@ set_wires lane
 # Global routing
 # --------------------------------------------------------------------------
 
-# Pin access crowds the lower layers, so they keep more spare tracks for
-# the detailed router.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M6 0.20
+reserve_routing_tracks lane
 
 file mkdir $build/lane/grt
 global_route -congestion_report_file $build/lane/grt/congestion.rpt
@@ -37,7 +33,10 @@ global_route -congestion_report_file $build/lane/grt/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $tech(margin,grt)
+# As after the tree, setup is repaired only where it misses its margin.
+if {[worst_slack -max] < $tech(margin,grt)} {
+    repair_timing -setup -setup_margin $tech(margin,grt)
+}
 repair_timing -hold -hold_margin $tech(hold_margin,grt)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/lane/grt/congestion.rpt

@@ -49,6 +49,27 @@ proc set_wires {level} {
 }
 
 # --------------------------------------------------------------------------
+# Global routing reserve
+# --------------------------------------------------------------------------
+
+# Pin access crowds the lower layers, so they keep more spare tracks for
+# the detailed router. The top's rows are about a third full, so it needs
+# less than the lane. At the lane's values two gcell edges at the mouth of
+# the top's west spine had more wires than tracks; at the top's, one edge
+# at most has, below lane 1's south-east corner, and the detailed router
+# clears it. The clock tree's trial route and the routing step both take
+# these values.
+proc reserve_routing_tracks {level} {
+    set reserve [dict get {
+        lane    {M2 0.45 M3 0.35 M4-M6 0.20}
+        fitzroy {M2 0.30 M3 0.20 M4-M7 0.10}
+    } $level]
+    foreach {layers share} $reserve {
+        set_global_routing_layer_adjustment $layers $share
+    }
+}
+
+# --------------------------------------------------------------------------
 # A saved stage, opened for the next one
 # --------------------------------------------------------------------------
 

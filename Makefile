@@ -28,8 +28,8 @@ TECH        := $(BUILD)/tech/tech.tcl
 LANE_VIEWS  := $(BUILD)/lane/views/lane_SS.lib
 LANE_LIBS   := $(BUILD)/lane/views/lane_SS.lib $(BUILD)/lane/views/lane_FF.lib
 
-include flow/checks.mk
-include flow/handoff.mk
+include flow/checks/checks.mk
+include flow/handoff/handoff.mk
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -55,10 +55,10 @@ FORCE:
 # --------------------------------------------------------------------------
 
 $(BUILD)/tech/inputs.sha: FORCE
-	$(call stamp,flow/tech.tcl flow/layer_rc.tcl $(FLOW_HOME)/platforms/asap7/config.mk)
+	$(call stamp,flow/tech/tech.tcl flow/tech/layer_rc.tcl $(FLOW_HOME)/platforms/asap7/config.mk)
 
 $(TECH): $(BUILD)/tech/inputs.sha
-	tclsh flow/tech.tcl $@
+	tclsh flow/tech/tech.tcl $@
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -222,39 +222,39 @@ $(BUILD)/fitzroy/final/fitzroy.gds: $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/
 # --------------------------------------------------------------------------
 
 $(BUILD)/lane/place/picture.sha: $(BUILD)/lane/place/lane.odb FORCE
-	$(call stamp,flow/picture.tcl $(TECH) $(BUILD)/lane/place/lane.def)
+	$(call stamp,flow/lib/picture.tcl $(TECH) $(BUILD)/lane/place/lane.def)
 
 $(BUILD)/fitzroy/place/picture.sha: $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_VIEWS) FORCE
-	$(call stamp,flow/picture.tcl $(TECH) $(BUILD)/fitzroy/place/fitzroy.def $(BUILD)/lane/views/lane.lef)
+	$(call stamp,flow/lib/picture.tcl $(TECH) $(BUILD)/fitzroy/place/fitzroy.def $(BUILD)/lane/views/lane.lef)
 
 $(BUILD)/lane/place/lane.png: $(BUILD)/lane/place/picture.sha
 	QT_QPA_PLATFORM=offscreen DEF=$(@D)/lane.def PNG=$@ BLOCK_LEFS= \
-	    openroad -gui -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+	    openroad -gui -exit -no_init flow/lib/picture.tcl > $(@D)/picture.log 2>&1
 
 $(BUILD)/fitzroy/place/fitzroy.png: $(BUILD)/fitzroy/place/picture.sha
 	QT_QPA_PLATFORM=offscreen DENSITY=1 DEF=$(@D)/fitzroy.def PNG=$@ BLOCK_LEFS=$(BUILD)/lane/views/lane.lef \
-	    openroad -gui -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+	    openroad -gui -exit -no_init flow/lib/picture.tcl > $(@D)/picture.log 2>&1
 
 # --------------------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------------------
 
 $(BUILD)/lane/place/checks.sha: $(BUILD)/lane/place/lane.odb FORCE
-	$(call stamp,flow/check.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(BUILD)/lane/place/lane.odb)
+	$(call stamp,flow/checks/check.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(BUILD)/lane/place/lane.odb)
 
 $(BUILD)/fitzroy/place/checks.sha: $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_VIEWS) FORCE
-	$(call stamp,flow/check.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_VIEWS))
+	$(call stamp,flow/checks/check.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_VIEWS))
 
 # The report stays when a check fails. The pass mark is made only when all
 # of them pass.
 $(BUILD)/lane/place/checks.pass: $(BUILD)/lane/place/checks.sha
 	rm -f $@
-	LEVEL=lane $(call layout,flow/check.tcl,$(@D)/check.log) || { cat $(@D)/checks.rpt; exit 1; }
+	LEVEL=lane $(call layout,flow/checks/check.tcl,$(@D)/check.log) || { cat $(@D)/checks.rpt; exit 1; }
 	cat $(@D)/checks.rpt > $@
 
 $(BUILD)/fitzroy/place/checks.pass: $(BUILD)/fitzroy/place/checks.sha
 	rm -f $@
-	LEVEL=fitzroy $(call layout,flow/check.tcl,$(@D)/check.log) || { cat $(@D)/checks.rpt; exit 1; }
+	LEVEL=fitzroy $(call layout,flow/checks/check.tcl,$(@D)/check.log) || { cat $(@D)/checks.rpt; exit 1; }
 	cat $(@D)/checks.rpt > $@
 
 # The top's views for chip integration are made the same way, each lane
@@ -375,11 +375,11 @@ signoff:
 .PHONY: pictures
 $(BUILD)/lane/final/lane.png: $(BUILD)/lane/final/lane.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(@D)/lane.def PNG=$@ BLOCK_LEFS= \
-	    openroad -gui -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+	    openroad -gui -exit -no_init flow/lib/picture.tcl > $(@D)/picture.log 2>&1
 
 $(BUILD)/fitzroy/final/fitzroy.png: $(BUILD)/fitzroy/final/fitzroy.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(@D)/fitzroy.def PNG=$@ BLOCK_LEFS=$(BUILD)/lane/views/lane.lef \
-	    openroad -gui -exit -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+	    openroad -gui -exit -no_init flow/lib/picture.tcl > $(@D)/picture.log 2>&1
 
 pictures: $(BUILD)/lane/place/lane.png $(BUILD)/fitzroy/place/fitzroy.png $(BUILD)/lane/final/lane.png \
           $(BUILD)/fitzroy/final/fitzroy.png

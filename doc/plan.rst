@@ -543,7 +543,61 @@ outline area without the notch                         87,285.1 um2
 notch (um)                                             142.506 x 170.64
 =================================  ==================  ===================
 
-8 Budgets
+8 Layout flow
+=============
+
+The layout is run by make from a small library of Tcl scripts in ``flow/``.
+Each level has a script for every stage, in ``flow/lane/`` and
+``flow/fitzroy/``. The technology set-up stands in ``flow/tech/``. It holds the
+cell lists, the routing layers of each level, the R and C of each layer as
+fitted to extraction by ``make fit-rc``, and the setup and hold margins of
+each stage with their reasons, and it writes ``build/tech/tech.tcl``, which
+every stage reads. Shared procedures stand in ``flow/lib/``, for example the
+opening and saving of a stage, the scan swap and stitching, and the stage
+report. The project's own checks stand in ``flow/checks/`` and the hand-off
+scripts in ``flow/handoff/``, each folder with the make include that defines
+its targets.
+
+A stage restarts from the database that the stage before it saved, and saves
+its own as ``build/LEVEL/STAGE/LEVEL.odb`` with a DEF beside it, where LEVEL
+is ``lane`` or ``fitzroy``. The route stage also saves the database after
+global routing in ``grt/``, which the correlation and the wire fit read. A
+stage is redone when the content of its inputs changes, not their dates. Its
+content stamp (``inputs.sha``) holds the hash of its script, the shared
+procedures, the technology set-up, the constraints, the database before it
+and the tools' versions, and is rewritten only when that hash changes.
+
+The files, the make targets that run them and the databases or reports that
+they open and save are listed below. File names count from ``flow/``, and
+folders in the last two columns from ``build/LEVEL/`` unless they begin with
+``build/`` or ``flow/``.
+
+===================================  =============================  ======================  ===========================
+File                                 Make target                    Opens                   Saves
+===================================  =============================  ======================  ===========================
+``tech/tech.tcl``, ``layer_rc.tcl``  every stage                    ASAP7 kit               ``build/tech/tech.tcl``
+``LEVEL/floorplan.tcl``              ``place-LEVEL``                ``synth/LEVEL.v``       ``floorplan/``
+``LEVEL/pdn.tcl``                    ``place-LEVEL``                ``floorplan/``          ``pdn/``
+``LEVEL/place.tcl``                  ``place-LEVEL``                ``pdn/``                ``place/``
+``LEVEL/cts.tcl``                    ``route-LEVEL``                ``place/``              ``cts/``
+``LEVEL/route.tcl``                  ``route-LEVEL``                ``cts/``                ``grt/``, ``route/``
+``LEVEL/eco.tcl``                    ``final-LEVEL``                ``route/``              ``eco/``
+``LEVEL/finish.tcl``                 ``final-LEVEL``                ``eco/``                ``final/`` and its GDS
+``LEVEL/views.tcl``                  ``final-lane``, ``handoff``    ``final/``              ``views/`` (LEF, Liberty)
+``handoff/write.tcl``                ``handoff``                    ``final/``              ``handoff/`` (SDC, netlist)
+``handoff/layout.tcl``               ``handoff``                    ``build/handoff/``      ``build/readback/``
+``handoff/netlist.tcl``              ``handoff``                    ``build/handoff/``      ``build/readback/``
+``handoff/timing.tcl``               ``handoff``                    ``build/handoff/``      ``build/readback/``
+``handoff/gds.py``                   ``handoff``                    ``build/handoff/``      ``build/readback/``
+``checks/check.tcl``                 ``ci-flow``, ``signoff``       ``place/``              ``place/checks.rpt``
+``checks/flat_timing.tcl``           ``flat-timing``                ``final/``              ``build/flat/``
+``checks/correlation.tcl``, ``.py``  ``correlation-LEVEL``          ``grt/``, ``final/``    ``build/correlation/``
+``checks/margins.py``                ``margins-LEVEL``              ``cts/``, ``final/``    ``build/margins/``
+``tech/fit_rc.tcl``, ``.py``         ``fit-rc``                     ``grt/``, ``final/``    ``flow/tech/layer_rc.tcl``
+``lib/picture.tcl``                  ``place-LEVEL``, ``pictures``  ``place/``, ``final/``  picture beside the DEF
+===================================  =============================  ======================  ===========================
+
+9 Budgets
 =========
 
 The budgets are listed below. Those marked own are measured by the project's

@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff_timing.tcl : timing of a level from its hand-off views
+# timing.tcl : timing of a level from its hand-off views
 # ==========================================================================
 
 source flow/lib/setup.tcl

@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff_layout.tcl : abstract, DEF and timing models read by the router
+# layout.tcl : abstract, DEF and timing models read by the router
 # ==========================================================================
 
 source flow/lib/setup.tcl

@@ -22,13 +22,13 @@ FLAT_RUNS      := func_SS func_FF shift_SS shift_FF
 # before the verdict, so that each leaves its report.
 flat-timing: $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/lane/final/lane.odb $(TECH) \
              $(FLAT_TOP_V) $(FLAT_LANE_V) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) \
-             constraints/fitzroy_func.sdc constraints/fitzroy_shift.sdc flow/flat_timing.tcl
+             constraints/fitzroy_func.sdc constraints/fitzroy_shift.sdc flow/checks/flat_timing.tcl
 	@rm -rf $(BUILD)/flat && mkdir -p $(BUILD)/flat
 	@failed=; \
 	for run in $(FLAT_RUNS); do \
 	    MODE=$${run%_*} CORNER=$${run#*_} FLAT_TOP_V=$(FLAT_TOP_V) FLAT_LANE_V=$(FLAT_LANE_V) \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
-	        timeout $(CHECK_TIMEOUT) $(call layout,flow/flat_timing.tcl,$(BUILD)/flat/$$run.log); \
+	        timeout $(CHECK_TIMEOUT) $(call layout,flow/checks/flat_timing.tcl,$(BUILD)/flat/$$run.log); \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && [ -f $(BUILD)/flat/$$run.pass ]; then \
 	        echo "$$run: $$(cat $(BUILD)/flat/$$run.pass)"; \
@@ -59,10 +59,10 @@ define correlate
 	@rm -f $(BUILD)/correlation/$(1)_global.tsv $(BUILD)/correlation/$(1)_extracted.tsv $(BUILD)/correlation/$(1).rpt
 	@for parasitics in global extracted; do \
 	    LEVEL=$(1) PARASITICS=$$parasitics timeout $(CHECK_TIMEOUT) \
-	        $(call layout,flow/correlation.tcl,$(BUILD)/correlation/$(1)_$$parasitics.log) || \
+	        $(call layout,flow/checks/correlation.tcl,$(BUILD)/correlation/$(1)_$$parasitics.log) || \
 	        { echo "correlation-$(1): FAIL: no $$parasitics delays, see $(BUILD)/correlation/$(1)_$$parasitics.log"; exit 1; }; \
 	done
-	@python3 flow/correlation.py --level $(1) \
+	@python3 flow/checks/correlation.py --level $(1) \
 	    --estimate $(BUILD)/correlation/$(1)_global.tsv --extracted $(BUILD)/correlation/$(1)_extracted.tsv \
 	    --report $(BUILD)/correlation/$(1).rpt --min-length $(CORRELATION_LENGTH) --mean-limit $(CORRELATION_MEAN) \
 	    --spread $(CORRELATION_SPREAD) --share $(CORRELATION_SHARE) --min-nets $(CORRELATION_NETS) || \
@@ -72,12 +72,12 @@ endef
 # Global routing is saved in grt/ by the route step.
 correlation-lane: $(BUILD)/lane/route/lane.odb $(BUILD)/lane/final/lane.odb $(TECH) \
                   $(BUILD)/lane/grt/lane.odb $(BUILD)/lane/final/lane.spef \
-                  constraints/lane_func.sdc flow/correlation.tcl flow/correlation.py
+                  constraints/lane_func.sdc flow/checks/correlation.tcl flow/checks/correlation.py
 	$(call correlate,lane)
 
 correlation-fitzroy: $(BUILD)/fitzroy/route/fitzroy.odb $(BUILD)/fitzroy/final/fitzroy.odb $(TECH) $(LANE_VIEWS) \
                      $(BUILD)/fitzroy/grt/fitzroy.odb $(BUILD)/fitzroy/final/fitzroy.spef \
-                     constraints/fitzroy_func.sdc flow/correlation.tcl flow/correlation.py
+                     constraints/fitzroy_func.sdc flow/checks/correlation.tcl flow/checks/correlation.py
 	$(call correlate,fitzroy)
 
 # --------------------------------------------------------------------------
@@ -89,16 +89,16 @@ correlation-fitzroy: $(BUILD)/fitzroy/route/fitzroy.odb $(BUILD)/fitzroy/final/f
 # the layout. Since the technology set-up reads the output, a new fit redoes
 # every stage.
 FIT_RC_LEVELS := lane fitzroy
-FIT_RC_OUTPUT ?= flow/layer_rc.tcl
+FIT_RC_OUTPUT ?= flow/tech/layer_rc.tcl
 
 fit-rc: $(BUILD)/tech/tech.tcl
 	@mkdir -p $(BUILD)/rcfit
 	@for level in $(FIT_RC_LEVELS); do \
-	    LEVEL=$$level timeout $(CHECK_TIMEOUT) $(call layout,flow/fit_rc.tcl,$(BUILD)/rcfit/$$level.log) || \
+	    LEVEL=$$level timeout $(CHECK_TIMEOUT) $(call layout,flow/tech/fit_rc.tcl,$(BUILD)/rcfit/$$level.log) || \
 	        { echo "fit-rc: FAIL: no probes of $$level, see $(BUILD)/rcfit/$$level.log"; exit 1; }; \
 	done
-	@python3 flow/fit_rc.py --build $(BUILD) --levels $(FIT_RC_LEVELS) \
-	    --platform $(FLOW_HOME)/platforms/asap7/setRC.tcl --previous flow/layer_rc.tcl \
+	@python3 flow/tech/fit_rc.py --build $(BUILD) --levels $(FIT_RC_LEVELS) \
+	    --platform $(FLOW_HOME)/platforms/asap7/setRC.tcl --previous flow/tech/layer_rc.tcl \
 	    --output $(FIT_RC_OUTPUT) --min-length $(CORRELATION_LENGTH) --report $(BUILD)/rcfit/fit.rpt || \
 	    { echo "fit-rc: FAIL"; exit 1; }
 
@@ -113,17 +113,17 @@ MARGIN_TOLERANCE ?= 30
 define margins
 	@mkdir -p $(BUILD)/margins
 	@rm -f $(BUILD)/margins/$(1).rpt
-	@python3 flow/margins.py --level $(1) --tech $(MARGIN_TECH) --tolerance $(MARGIN_TOLERANCE) \
+	@python3 flow/checks/margins.py --level $(1) --tech $(MARGIN_TECH) --tolerance $(MARGIN_TOLERANCE) \
 	    --cts $(BUILD)/$(1)/cts/summary.rpt --routed $(BUILD)/$(1)/final/summary.rpt \
 	    --report $(BUILD)/margins/$(1).rpt || { echo "margins-$(1): FAIL"; exit 1; }
 endef
 
 margins-lane: $(BUILD)/lane/cts/lane.odb $(BUILD)/lane/final/lane.odb $(MARGIN_TECH) \
-              $(BUILD)/lane/cts/summary.rpt $(BUILD)/lane/final/summary.rpt flow/margins.py
+              $(BUILD)/lane/cts/summary.rpt $(BUILD)/lane/final/summary.rpt flow/checks/margins.py
 	$(call margins,lane)
 
 margins-fitzroy: $(BUILD)/fitzroy/cts/fitzroy.odb $(BUILD)/fitzroy/final/fitzroy.odb $(MARGIN_TECH) \
-                 $(BUILD)/fitzroy/cts/summary.rpt $(BUILD)/fitzroy/final/summary.rpt flow/margins.py
+                 $(BUILD)/fitzroy/cts/summary.rpt $(BUILD)/fitzroy/final/summary.rpt flow/checks/margins.py
 	$(call margins,fitzroy)
 
 # --------------------------------------------------------------------------

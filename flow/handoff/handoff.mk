@@ -20,10 +20,10 @@ HANDOFF_TOLERANCE ?= 1.0
 # One session for each mode. The function mode's also writes the netlist
 # with supplies.
 write_handoff = for mode in func shift; do \
-	    LEVEL=$(1) MODE=$$mode $(call layout,flow/handoff_write.tcl,$(BUILD)/$(1)/handoff/write_$$mode.log) || exit 1; \
+	    LEVEL=$(1) MODE=$$mode $(call layout,flow/handoff/write.tcl,$(BUILD)/$(1)/handoff/write_$$mode.log) || exit 1; \
 	done
 
-WRITE_INPUTS := flow/handoff_write.tcl flow/lib/views.tcl $(LIB_TCL) $(TECH) $(SIGNOFF_SDC)
+WRITE_INPUTS := flow/handoff/write.tcl flow/lib/views.tcl $(LIB_TCL) $(TECH) $(SIGNOFF_SDC)
 
 $(BUILD)/lane/handoff/inputs.sha: $(BUILD)/lane/final/lane.odb FORCE
 	$(call stamp,$(WRITE_INPUTS) constraints/lane_func.sdc constraints/lane_shift.sdc $(BUILD)/lane/final/lane.odb $(BUILD)/lane/final/lane.spef)
@@ -75,18 +75,18 @@ handoff: handoff-views
 	for level in $(HANDOFF_LEVELS); do \
 	    checks="$$checks gds_$$level layout_$$level"; \
 	    klayout -zz -rd level=$$level -rd views=$(HANDOFF) -rd report=$(READBACK)/gds_$$level.rpt \
-	        -r flow/handoff_gds.py > $(READBACK)/gds_$$level.log 2>&1 || failed="$$failed gds_$$level"; \
-	    LEVEL=$$level $(call layout,flow/handoff_layout.tcl,$(READBACK)/layout_$$level.log) || \
+	        -r flow/handoff/gds.py > $(READBACK)/gds_$$level.log 2>&1 || failed="$$failed gds_$$level"; \
+	    LEVEL=$$level $(call layout,flow/handoff/layout.tcl,$(READBACK)/layout_$$level.log) || \
 	        failed="$$failed layout_$$level"; \
 	    for netlist in $(HANDOFF_NETLISTS); do \
 	        check=netlist_$${level}_$$netlist; checks="$$checks $$check"; \
-	        LEVEL=$$level NETLIST=$$netlist $(call layout,flow/handoff_netlist.tcl,$(READBACK)/$$check.log) || \
+	        LEVEL=$$level NETLIST=$$netlist $(call layout,flow/handoff/netlist.tcl,$(READBACK)/$$check.log) || \
 	            failed="$$failed $$check"; \
 	    done; \
 	    for run in $(HANDOFF_RUNS); do \
 	        check=timing_$${level}_$$run; checks="$$checks $$check"; \
 	        LEVEL=$$level MODE=$${run%_*} CORNER=$${run#*_} TOLERANCE=$(HANDOFF_TOLERANCE) \
-	            $(call layout,flow/handoff_timing.tcl,$(READBACK)/$$check.log) || failed="$$failed $$check"; \
+	            $(call layout,flow/handoff/timing.tcl,$(READBACK)/$$check.log) || failed="$$failed $$check"; \
 	    done; \
 	done; \
 	{ echo "Read-back of the hand-off views in $(HANDOFF)"; \

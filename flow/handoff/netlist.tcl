@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff_netlist.tcl : a hand-off netlist linked by the router
+# netlist.tcl : a hand-off netlist linked by the router
 # ==========================================================================
 
 source flow/lib/setup.tcl

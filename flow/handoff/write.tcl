@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff_write.tcl : self-contained constraints and supply netlist
+# write.tcl : self-contained constraints and supply netlist
 # ==========================================================================
 
 source flow/lib/setup.tcl

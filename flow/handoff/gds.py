@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff_gds.py : hand-off GDS of a level opened by KLayout
+# gds.py : hand-off GDS of a level opened by KLayout
 # ==========================================================================
 
 # KLayout sets level, views and report from its -rd options. The outline

@@ -93,7 +93,7 @@ four-state reset check, the floorplan and scan checks of both levels, flat
 timing of the whole block (`make flat-timing`), the parasitic correlation
 (`make correlation-lane`, `make correlation-fitzroy`) and the stage margins
 (`make margins-lane`, `make margins-fitzroy`). It names every step that
-failed. `make fit-rc` refits the wire values of flow/layer_rc.tcl after a
+failed. `make fit-rc` refits the wire values of flow/tech/layer_rc.tcl after a
 layout change. Other targets are `make model` (regenerates tests/cases),
 `make synth-lane`, `make place-fitzroy`, `make final-lane`,
 `make final-fitzroy` and `make pictures`. Results go to build/, which may be a
@@ -116,7 +116,7 @@ make and Python 3.
 | tests/ | generated test cases and the project's own test runs |
 | tb/ | the self-checking top-level testbench and unit benches |
 | constraints/ | SDC of both levels in function and shift mode |
-| flow/ | technology set-up and fitted wire values, floorplan, power grid, scan, placement, clock tree, routing and finishing scripts, and the own checks |
+| flow/ | the layout scripts of each level (floorplan, power grid, placement, clock tree, routing, ECO, finishing and views), with the technology set-up and fitted wire values in tech/, shared procedures in lib/, the own checks in checks/ and the hand-off views in handoff/ |
 | tools/ | everything that names the tools, with their versions |
 | signoff/ | sign-off configurations, the bump list, the locked limits and the pending list |
 | runs/ | the table of runs, their records and the layout pictures |

@@ -159,8 +159,8 @@ $(BUILD)/fitzroy/floorplan/inputs.sha: $(BUILD)/fitzroy/synth/fitzroy.v $(LANE_V
 $(BUILD)/fitzroy/floorplan/fitzroy.odb: $(BUILD)/fitzroy/floorplan/inputs.sha
 	$(call layout,flow/fitzroy/floorplan.tcl,$(@D)/floorplan.log)
 
-$(BUILD)/fitzroy/pdn/inputs.sha: $(BUILD)/fitzroy/floorplan/fitzroy.odb FORCE
-	$(call stamp,flow/fitzroy/pdn.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/floorplan/fitzroy.odb)
+$(BUILD)/fitzroy/pdn/inputs.sha: $(BUILD)/fitzroy/floorplan/fitzroy.odb $(LANE_VIEWS) FORCE
+	$(call stamp,flow/fitzroy/pdn.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/floorplan/fitzroy.odb $(LANE_VIEWS) $(BUILD)/lane/views/lane.lef)
 
 # The sign-off run reads the bumps' feed points from the committed list,
 # which must equal the one that the grid gives.
@@ -169,8 +169,10 @@ $(BUILD)/fitzroy/pdn/fitzroy.odb: $(BUILD)/fitzroy/pdn/inputs.sha
 	@cmp -s $(@D)/fitzroy.bumps.toml signoff/fitzroy.bumps.toml || \
 	    { echo "$@: FAIL: signoff/fitzroy.bumps.toml differs from $(@D)/fitzroy.bumps.toml"; rm -f $@; exit 1; }
 
-$(BUILD)/fitzroy/place/inputs.sha: $(BUILD)/fitzroy/pdn/fitzroy.odb FORCE
-	$(call stamp,flow/fitzroy/place.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/pdn/fitzroy.odb)
+# The top's stages read the lane's timing view and abstract, so each one
+# is redone when they change, even where its own database is not.
+$(BUILD)/fitzroy/place/inputs.sha: $(BUILD)/fitzroy/pdn/fitzroy.odb $(LANE_VIEWS) FORCE
+	$(call stamp,flow/fitzroy/place.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/pdn/fitzroy.odb $(LANE_VIEWS) $(BUILD)/lane/views/lane.lef)
 
 $(BUILD)/fitzroy/place/fitzroy.odb: $(BUILD)/fitzroy/place/inputs.sha
 	$(call layout,flow/fitzroy/place.tcl,$(@D)/place.log)

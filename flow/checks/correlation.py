@@ -105,6 +105,22 @@ def main():
         f"{'result':<32} {'FAIL' if failures else 'PASS'}",
     ]
     lines += [f"    {failure}" for failure in failures]
+    # Breakdown by sinks and by routed length
+    groups = [("sinks", "1", lambda row: row[3] == 1), ("sinks", "2-3", lambda row: 2 <= row[3] <= 3),
+              ("sinks", "4-8", lambda row: 4 <= row[3] <= 8), ("sinks", "9-31", lambda row: 9 <= row[3] <= 31),
+              ("sinks", "32+", lambda row: row[3] >= 32),
+              ("length_um", "20-30", lambda row: row[2] <= 30), ("length_um", "30-50", lambda row: 30 < row[2] <= 50),
+              ("length_um", "50-100", lambda row: 50 < row[2] <= 100), ("length_um", "100+", lambda row: row[2] > 100)]
+    lines += ["", "By sinks and by routed length", ""]
+    lines.append(f"{'group':<20} {'nets':>6} {'mean_error_pct':>15} {'within_pct':>11}")
+    for kind, name, member in groups:
+        rows = [row for row in compared if member(row)]
+        if not rows:
+            lines.append(f"{kind + ' ' + name:<20} {0:>6} {'-':>15} {'-':>11}")
+            continue
+        group_mean = sum(row[0] for row in rows) / len(rows)
+        group_within = 100.0 * sum(abs(row[0]) <= options.spread for row in rows) / len(rows)
+        lines.append(f"{kind + ' ' + name:<20} {len(rows):>6} {group_mean:>+15.1f} {group_within:>11.1f}")
     if unmatched:
         lines += ["", "Unmatched nets", ""]
         lines += [f"    {item}" for item in unmatched[:50]]

@@ -35,10 +35,7 @@ global_route -congestion_report_file $build/fitzroy/grt/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-# As after the tree, setup is repaired only where it misses its margin.
-if {[worst_slack -max] < $tech(margin,grt)} {
-    repair_timing -setup -setup_margin $tech(margin,grt)
-}
+repair_timing -setup -setup_margin $tech(margin,grt)
 repair_timing -hold -hold_margin $tech(hold_margin,grt)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/fitzroy/grt/congestion.rpt

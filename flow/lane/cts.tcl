@@ -176,7 +176,7 @@ estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $tech(margin,cts)
+repair_timing -setup -setup_margin $tech(margin,grt)
 repair_timing -hold -hold_margin $tech(hold_margin,cts)
 
 detailed_placement
@@ -190,20 +190,13 @@ check_placement
 # clock trunks route a third longer than that, so whole branches clock up
 # to 40 ps later than it says, and at the lane the hold repair above takes
 # back setup that only a second setup repair returns. The stage is
-# therefore judged on a global route, which follows the extracted clock
-# arrival of each register to 5 ps (17 ps by placement), and repaired on it
-# where it misses a margin. Setup repair runs only where the worst slack is
-# under its margin, because on a design that meets it the repair still
-# resizes cells along the worst paths, and the slack that it adds after
-# this report made the post-CTS figure 30 to 39 ps worse than the routed
-# one (M3, T7).
+# therefore repaired again and judged on a global route, which follows the
+# extracted clock arrival of each register to 5 ps (17 ps by placement).
 reserve_routing_tracks lane
 global_route
 estimate_parasitics -global_routing
 global_route -start_incremental
-if {[worst_slack -max] < $tech(margin,cts)} {
-    repair_timing -setup -setup_margin $tech(margin,cts)
-}
+repair_timing -setup -setup_margin $tech(margin,grt)
 repair_timing -hold -hold_margin $tech(hold_margin,cts)
 detailed_placement
 global_route -end_incremental

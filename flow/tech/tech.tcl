@@ -256,14 +256,19 @@ setting wire_clock_layer M5
 # --------------------------------------------------------------------------
 
 # Each margin is what the next steps are expected to take from setup slack,
-# so a stage repairs to it and is judged against it.
+# so a stage repairs to it and is judged against it. The clock tree stage
+# alone repairs to the global-route margin, since its own is negative.
 #
 # After placement the clock is still ideal. The tree brings skew and the
 # slower edges of gated branches, and global routing brings detours.
 setting margin,place 50
-# After the tree the stage is judged on a trial global route, so coupling
-# and the extracted pin access are still unseen, as after global routing.
-setting margin,cts 5
+# After the tree the stage is judged on a trial global route and repaired
+# to the global-route margin below. The setup repair after global routing
+# then still raises the worst slack, although it meets its margin, by
+# resizing along the worst paths: the routed slack came out 12 ps (lane,
+# T7) to 34 ps (top, T7) above the post-CTS figure, and 25 and 30 ps in
+# M3. The margin is that gain, so it is negative.
+setting margin,cts -20
 # After global routing, coupling and the extracted pin access are still
 # unseen. Extraction moved setup by -3.2 and +1.7 ps from the fitted
 # global-route estimate.

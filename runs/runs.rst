@@ -21,8 +21,10 @@ and TNS in ns, and their last column gives cells, not area.
 Rows with no commit were trials on a commit's tree with changes that were
 not kept: T5 (pins 0.048 um from the notch, the commit before ``56f6ee4``),
 P2 (detailed routes held to the global routes' layers, on ``56f6ee4``) and
-T7 (setup repair on the tree's global route whatever the slack, before
-``b85ceb7``). The DRC column counts the router's markers, the notch's pins
+T7 (the tree's global route with a CTS margin of 5 ps, before ``b85ceb7``;
+its layout equals T11's) and T9 (a CTS margin of -20 ps as the tree's repair
+aim, before ``66c7d0e``). The top of T8 kept a placement made with the
+lane's earlier views, which its stamps did not list. The DRC column counts the router's markers, the notch's pins
 included from T5 on.
 
 The commits of T2 (``9a730f8``), L2 and T3 (``44306e6``) and M1
@@ -76,6 +78,14 @@ T8    b85ceb7     lane     route    0 ps   +84.0 ps     0      +7.5 ps   0      
 T8    b85ceb7     fitzroy  cts      0 ps   +100.6 ps    0      +10.7 ps  -         -      317.0 x 352.1
 T8    b85ceb7     fitzroy  grt      0 ps   +70.8 ps     0      +15.0 ps  0         -      317.0 x 352.1
 T8    b85ceb7     fitzroy  route    0 ps   +102.2 ps    0      +8.7 ps   0         0      317.0 x 352.1
+T9    -           fitzroy  cts      0 ps   +72.8 ps     0      +10.2 ps  -         -      317.0 x 352.1
+T9    -           fitzroy  route    0 ps   +46.1 ps     0      +10.8 ps  0         0      317.0 x 352.1
+T11   66c7d0e     lane     cts      0 ps   +95.9 ps     0      +10.1 ps  -         -      138.2 x 79.9
+T11   66c7d0e     lane     grt      0 ps   +96.5 ps     0      +15.0 ps  0         -      138.2 x 79.9
+T11   66c7d0e     lane     route    0 ps   +108.2 ps    0      +7.3 ps   0         0      138.2 x 79.9
+T11   66c7d0e     fitzroy  cts      0 ps   +67.5 ps     0      +10.1 ps  -         -      317.0 x 352.1
+T11   66c7d0e     fitzroy  grt      0 ps   +94.9 ps     0      +15.0 ps  0         -      317.0 x 352.1
+T11   66c7d0e     fitzroy  route    0 ps   +105.3 ps    0      +11.8 ps  0         0      317.0 x 352.1
 C1    58e34e0     fitzroy  synth    -217   -217.1 ps    -77.7  n/r       n/r       n/r    42,022 cells
 C2    58e34e0     fitzroy  synth    -357   -356.7 ps    -72.9  n/r       n/r       n/r    41,821 cells
 C3    58e34e0     fitzroy  synth    -30    -29.8 ps     -2.3   n/r       n/r       n/r    42,572 cells
@@ -129,8 +139,8 @@ It gave 53.8% (lane) and 50.3% (top) of nets within 15%, against 49.4% and
 * ``t4_supply_pins.rst``: T4 and M3, the top's supply pins and abstract,
   and the whole sign-off from a clean checkout.
 * ``t5_notch_markers.rst``: T5 and T6, the router's markers at the notch.
-* ``t6_eco_stage.rst``: the ECO stage on both levels, T6 to T8 and P2.
+* ``t6_eco_stage.rst``: the ECO stage on both levels, T6 to T11 and P2.
 * ``p2_route_layers.rst``: P2, the fourth trial on the parasitic
   correlation, routes compared net by net.
-* ``t7_cts_route.rst``: T7 and T8, the stage margins and the clock tree
+* ``t7_cts_route.rst``: T7 to T11, the stage margins and the clock tree
   stage judged on a global route.

@@ -2,9 +2,9 @@
 .. t6_eco_stage.rst : the ECO stage on both levels
 .. ==========================================================================
 
-=========================================
-T6 to T8: the ECO stage on both levels
-=========================================
+==========================================
+T6 to T11: the ECO stage on both levels
+==========================================
 
 Each level now has an ECO stage between routing and fill
 (``flow/lane/eco.tcl``, ``flow/fitzroy/eco.tcl``). It reads the routed
@@ -35,12 +35,14 @@ P2 held  top    +92.2 ps   -4.8 ps      +11.3 ps    2 hold ends  1,382  138     
 T7       top    +101.8 ps  +11.8 ps     +12.7 ps    1 slew       58     9        0
 T8       lane   +84.0 ps   +7.5 ps      +7.5 ps     none         0      0        0
 T8       top    +102.2 ps  +8.7 ps      +8.7 ps     none         0      0        0
+T11      lane   +108.2 ps  +7.3 ps      +7.3 ps     none         0      0        0
+T11      top    +101.8 ps  +11.8 ps     +12.7 ps    1 slew       58     9        0
 =======  =====  =========  ===========  ==========  ===========  =====  =======  =======
 
 In every run setup was unchanged by the stage to 0.1 ps, the route stayed
 free of markers and antenna violations, and extraction after the stage
-gave the figures above. In T7 the one slew violation was on a top net, and
-the repair's hold round then lifted every end under the 2 ps margin.
+gave the figures above. In T7 and T11 the one slew violation was on a top
+net, and the repair's hold round then lifted every end under the 2 ps margin.
 
 The report of the P2 held top begins::
 
@@ -57,7 +59,8 @@ The report of the P2 held top begins::
 =======
 
 The repair aims at its hold margin across the whole level once it works on
-hold, so two missed ends at the top brought 1,382 buffers. The flow's own
-stages leave hold above the margin, so in the flow as committed (T8) the
-stage changes nothing, and its figures and route check stand as the last
-word on the routed database before fill.
+hold, so two missed ends at the top brought 1,382 buffers. In the flow as
+committed (T11) the stage leaves the lane as it is and, at the top, mends
+one slew violation on a net and then lifts the ends under its hold margin,
+with 58 cells added and 9 resized. Its figures and route check stand as the
+last word on the routed database before fill.

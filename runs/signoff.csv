@@ -1,30 +1,30 @@
 name,figure,value
 fitzroy,bench_pass1_block_cycles,52
 fitzroy,bench_table_build_cycles,3391
-fitzroy,cell_area_um2,8414.63
+fitzroy,cell_area_um2,8339.47
 fitzroy,core_area_um2,111602
 fitzroy,die_area_um2,111602
 fitzroy,excepted_endpoints,8
 fitzroy,exceptions,8
-fitzroy,hold_slack_ns,0.008882
+fitzroy,hold_slack_ns,0.012894
 fitzroy,max_delays_ns,1.25
 fitzroy,period_ns,1.25
-fitzroy,power_mw,151.171
-fitzroy,setup_slack_ns,0.072123
+fitzroy,power_mw,151.297
+fitzroy,setup_slack_ns,0.107459
 fitzroy,synth_cells,42119
 fitzroy,timed_endpoints,48033
-fitzroy,wire_length_um,931295
+fitzroy,wire_length_um,927318
 lane,bench_pass1_block_cycles,52
 lane,bench_table_build_cycles,3391
-lane,cell_area_um2,4873.39
+lane,cell_area_um2,4883.24
 lane,core_area_um2,11043.8
 lane,die_area_um2,11043.8
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.011592
+lane,hold_slack_ns,0.008969
 lane,period_ns,1.25
-lane,power_mw,22.878
-lane,setup_slack_ns,0.090701
+lane,power_mw,22.879
+lane,setup_slack_ns,0.113633
 lane,synth_cells,24128
 lane,timed_endpoints,32674
-lane,wire_length_um,166943
+lane,wire_length_um,167103

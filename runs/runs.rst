@@ -112,6 +112,7 @@ M1    8bd5b66     both     make signoff, clean clone  SIGNOFF PASS at both level
 M2    58e34e0     both     make signoff, clean clone  as M1, figures equal; 81 minutes beside other runs
 S5    58e34e0     both     mutants                    PASS, lane 27 of 30 and 19 of 20, top 28 of 30 and 19 of 20
 M3    38e938e     both     make signoff, clean clone  SIGNOFF PASS at both levels; own checks fail on correlation
+E2    63a9415     both     survivor proofs (own)      top's 3 survivors proved equivalent; lane's 4 not (3 no answer, 1 macro pin)
 ====  ==========  =======  =========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check
@@ -142,5 +143,7 @@ It gave 53.8% (lane) and 50.3% (top) of nets within 15%, against 49.4% and
 * ``t6_eco_stage.rst``: the ECO stage on both levels, T6 to T11 and P2.
 * ``p2_route_layers.rst``: P2, the fourth trial on the parasitic
   correlation, routes compared net by net.
+* ``e2_survivor_proofs.rst``: E2, equivalence proofs of the seven surviving
+  mutants.
 * ``t7_cts_route.rst``: T7 to T11, the stage margins and the clock tree
   stage judged on a global route.

@@ -69,7 +69,8 @@ register that stands for the mean clock arrival as its reference pin. That
 register is chosen when the constraints are read. They are read in the
 order of the final stage, so the files name the same registers as the
 flow's own figures. Sign-off extracts again and chooses again, one corner
-at a time, and in run M3 its setup slack at SS was 3.6 ps below the flow's.
+at a time, and in run M3 its setup slack at SS was 3.6 ps below the flow's
+(in run M4, sign-off gave +107.5 ps at the top against the flow's +101.8 ps).
 The driving cell is given without its library, so the files read at every
 corner.
 
@@ -158,10 +159,11 @@ must keep these places, or the straps must be moved with it by the power
 grid script. The feed points that the drop analysis uses are listed in
 ``signoff/fitzroy.bumps.toml``.
 
-The static drop is 1.18% at the top and 0.88% inside a lane (run M3), within
+The static drop is 1.18% at the top and 0.88% inside a lane (run M4), within
 the 2.0% and 1.0% that the 3% budget of the whole block gives each level.
-Power at the sign-off command's corner is 151.2 mW, 140.4 mW of it in the
-macros at their specified power (run M3).
+Power of the workload at the sign-off command's corner is 151.3 mW for the
+whole block, the four lanes at their own runs' power included, and 22.9 mW
+for one lane (run M4).
 
 5 Clocks and timing
 ===================
@@ -170,18 +172,19 @@ macros at their specified power (run M3).
 with their rising edges aligned, because paths between them are timed as
 synchronous. Both enter on the south edge. The clock insertion delay inside
 the block is in the timing models, and the chip's tree must balance the
-block's clock pins to its own registers with it. The models of run M3 give
-the delays below, from the clock pin to the registers and macros, at an input
-transition of 20 ps. The mean clock arrival that the sign-off run reports
-at SS is 367 ps for ``clk_core`` and 373 ps for ``clk_cfg``.
+block's clock pins to its own registers with it. The models of the layout
+of run M4 give the delays below, from the clock pin to the registers and
+macros, at an input transition of 20 ps. The mean clock arrival that the
+sign-off run reports at SS is 362 ps for ``clk_core`` and 370 ps
+for ``clk_cfg``.
 
 ==========  ======  ==============  ==============
 Clock       Corner  Earliest (ps)   Latest (ps)
 ==========  ======  ==============  ==============
-clk_core    SS      268.9           397.9
-clk_core    FF      171.9           248.5
-clk_cfg     SS      369.2           379.9
-clk_cfg     FF      220.1           226.2
+clk_core    SS      268.0           388.1
+clk_core    FF      168.3           253.0
+clk_cfg     SS      365.5           427.8
+clk_cfg     FF      219.5           236.8
 ==========  ======  ==============  ==============
 
 Port budgets are external delays from the mean clock arrival at the port
@@ -201,3 +204,49 @@ registers each, and each chain stays in one clock domain.
 through two-stage synchronizers inside the block, so they need no timing
 against the clocks. Their behaviour is specified in the interface
 description, section 7.
+
+7 Scan
+======
+
+Every register is a scan flop. The chains are listed below by level. Each
+chain stays in one clock domain, so no lockup latch is needed, and each
+holds at most 300 flops.
+
+=======  ======  ==============  ====================================================
+Level    Chains  Longest chain   Ports
+=======  ======  ==============  ====================================================
+lane     32      243 flops       ``scan_in[31:0]``, ``scan_out[31:0]``, west edge
+top      168     268 flops       128 for the four lanes' chains, 40 of its own
+=======  ======  ==============  ====================================================
+
+``scan_en`` selects the shift path, and ``test_mode`` bypasses the reset
+synchronizers and enables every clock gate. Both must be 1 in shift, which
+runs at 10 ns. A shift of a single one and of a 0011 pattern through every
+chain of both final netlists is simulated by ``make scan-shift-lane`` and
+``make scan-shift-fitzroy``.
+
+8 Rebuilding
+============
+
+Every view is built from a clean checkout with the installed tools. ``make
+final-lane`` builds the lane from synthesis through the ECO stage and fill to
+GDS and its timing views, and ``make final-fitzroy`` builds the top on the
+lane's views. ``make handoff`` collects and reads back the views of both
+levels, and ``make signoff`` runs the sign-off command at both levels and
+the project's own checks. Each stage saves its database under
+``build/LEVEL/STAGE/`` and is redone only when its inputs' content changes.
+
+9 Known misses
+==============
+
+The items below stand open in ``signoff/pending``, each with its figure.
+
+* The parasitic correlation misses its spread at both levels: mean -0.6% (lane) and +0.2% (top),
+  but 48.9% and 56.8% of nets within 15% against 95% (T11, the layout of M4). Four trials have
+  missed it, and its cause is the detailed router's choice of layers net by
+  net. Timing is signed off on extracted parasitics, so the miss bears on
+  the flow's estimates, not on the delivered timing.
+* Four surviving mutants of the lane's mutant draw have no proof. One changes
+  only the lane's pace by a cycle, two got no answer, and one changes an
+  SRAM pin in idle cycles. Each is traced to change no output, and the
+  top's three survivors are proved equivalent (runs/e2_survivor_proofs.rst).

@@ -251,7 +251,7 @@ conditions.
   a best-effort guard.
 * The unit ``fitzroy`` (both clocks, 4 cycles of reset, lanes as boxes) is
   needed by no survivor. It was run once on top 96 to show that the setting
-  is read.
+  is read, and gave no answer after 1105 s.
 
 6 Commands
 ==========

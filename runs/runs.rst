@@ -113,6 +113,8 @@ M2    58e34e0     both     make signoff, clean clone  as M1, figures equal; 81 m
 S5    58e34e0     both     mutants                    PASS, lane 27 of 30 and 19 of 20, top 28 of 30 and 19 of 20
 M3    38e938e     both     make signoff, clean clone  SIGNOFF PASS at both levels; own checks fail on correlation
 E2    63a9415     both     survivor proofs (own)      top's 3 survivors proved equivalent; lane's 4 not (3 no answer, 1 macro pin)
+S6    66c7d0e     both     record runs of T11         lane whole run SIGNOFF PASS; top's placement, routing, slack, power and more recorded
+M4    33d4052     both     make signoff, clean clone  SIGNOFF PASS at both levels (lane 28, top 29 checks), equal to S6
 ====  ==========  =======  =========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check
@@ -143,6 +145,7 @@ It gave 53.8% (lane) and 50.3% (top) of nets within 15%, against 49.4% and
 * ``t6_eco_stage.rst``: the ECO stage on both levels, T6 to T11 and P2.
 * ``p2_route_layers.rst``: P2, the fourth trial on the parasitic
   correlation, routes compared net by net.
+* ``m4_closing_run.rst``: S6 and M4, the closing run from a clean checkout.
 * ``e2_survivor_proofs.rst``: E2, equivalence proofs of the seven surviving
   mutants.
 * ``t7_cts_route.rst``: T7 to T11, the stage margins and the clock tree

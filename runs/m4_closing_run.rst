@@ -45,13 +45,18 @@ router markers, top             602                 0
 2 Own checks
 ============
 
-The own checks of M4 were still running when this record was committed.
-On the same layout in T11's build, ``make scan-shift-lane``, ``make
-scan-shift-fitzroy``, ``make ci-flow``, the top's floorplan checks and
-``make xprop`` passed, flat timing gave setup +106.4 ps and hold +10.5 ps,
-the stage margins -7.7 ps (lane) and +14.3 ps (top), and the correlation
-failed its spread with 48.9% and 56.8% of nets within 15%. CI passed on
-``33d4052`` in 11 min 43 s.
+M4's own checks ran after both sign-off runs. The scan shift of all
+chains at both levels, ``make ci-flow``, the top's floorplan checks and
+``make xprop`` passed, flat timing passed (setup +106.4 ps at SS, hold
++10.5 ps at FF), the stage margins passed with gaps of -7.7 ps (lane) and
++14.3 ps (top), and the correlation failed its spread with 48.9% and 56.8%
+of nets within 15%, so the run ended::
+
+    own-checks: FAIL: correlation-lane correlation-fitzroy
+    make signoff: FAIL: own-checks
+
+The figures equal those of T11's build. CI passed on ``33d4052`` in 11 min
+43 s.
 
 The layout picture is ``runs/images/fitzroy_final.png``, made from T11's
 build by ``make pictures``.

@@ -10,7 +10,7 @@ and a top level with 34 SRAM macros in an L-shaped outline.
 
 The design is **not signed off**. `make signoff` from a clean checkout (run
 M4, commit `33d4052`) gave SIGNOFF PASS at both levels, the lane and the
-top. The project's own checks pass on that layout but for the parasitic
+top. The project's own checks in the same run pass but for the parasitic
 correlation, which misses its spread at both levels after four trials. The routed
 databases, GDS and views that `make signoff` and `make handoff` build from
 that commit are the ones to hand on, as not signed off. The integration
@@ -48,7 +48,7 @@ The figures below come from run M4; the runs are recorded in
 | Top cells of its own, synthesized (planned 42,000; limits' setting 36,000, 1.5 times allowed) | at most 54,000 | 42,119 | M4 |
 | Power of the workload at TT | | lane 22.9 mW, top 151.3 mW with the four lanes | M4 |
 | Sign-off at every level | SIGNOFF PASS | SIGNOFF PASS at the lane (28 checks) and at the top (29 checks) | M4 |
-| The project's own checks | pass | all pass but the correlation (scan shift, reset X check, floorplan checks, flat timing and margins from the same layout in T11's build; see below) | M4 |
+| The project's own checks | pass | all pass but the correlation | M4 |
 
 Closed: the specification and review table (doc/), the reference model and
 its cases, the RTL of both levels (frozen), the self-checking testbench with
@@ -82,12 +82,11 @@ Open, each with its figure in signoff/pending and its record in runs/:
   -20 ps fits the flow as it stands and the check must be run after any
   change to repair or placement.
 
-Run M4 is `make signoff` in a clean clone of commit `33d4052`. Its two
-sign-off runs gave the figures above. Its own checks were still running when
-these notes were committed; the figures of the flat timing, correlation and
-stage margins come from the same layout in the build of T11 (commit
-`66c7d0e`), on which the scan shift of all chains, the four-state reset
-check and the floorplan and scan checks also passed.
+Run M4 is `make signoff` in a clean clone of commit `33d4052`. It ended with
+`make signoff: FAIL: own-checks`, the correlation alone: the sign-off runs
+of both levels, the scan shift of every chain, the four-state reset check,
+the floorplan and scan checks, flat timing and the stage margins passed,
+with the figures above.
 
 ## Building and testing
 

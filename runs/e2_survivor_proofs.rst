@@ -163,6 +163,12 @@ at its share of the budget (1097 s). The diagnosis points at the data input
 of ``pass1_done`` and names ``u_decode.u_blockbuf.complete`` as a partner,
 which is the register of that invariant.
 
+A later trial gave the same proof a budget of 5400 s on 3 threads. It
+again found no relation, and the search for one used up its share after
+3836 s (exit 2). The diagnosis named the same register,
+``u_decode.u_blockbuf.complete``, as the partner of the symbolizer's
+``block_valid``.
+
 3.5 Top 5 and top 15
 --------------------
 
@@ -240,8 +246,8 @@ conditions.
   because each changes a macro's input in cycles without an access. Their
   cases rest on the macros' behaviour and on S5's reading. The trials with
   models did not decide lane 16, and lane 15 was not tried with models.
-* Lane 97 is undecided at 600 s and 1200 s. It needs an invariant across
-  the decode side, and no hint or longer budget was tried.
+* Lane 97 is undecided at budgets of 600 s, 1200 s and 5400 s. It needs an
+  invariant across the decode side, and no hint was tried.
 * The passes hold for the netlist of the patched RTL against the frozen
   RTL, and that netlist was proved to implement the patched RTL as the
   flow's own netlist proof does. Both designs read the out-of-range table entries of the lane
@@ -263,6 +269,11 @@ held to 3 cores, and each proof ran on 3 threads. ::
     make BUILD=/var/cache/fitzroy-hB /var/cache/fitzroy-hB/tech/tech.tcl
     taskset -c 12-14 make -f Makefile -f tools/proofs.mk BUILD=/var/cache/fitzroy-hB survivor-proofs
     taskset -c 12-14 make -f Makefile -f tools/proofs.mk BUILD=/var/cache/fitzroy-hB survivor-control
+
+The trial of lane 97 at 5400 s was run in the same way on a build folder of
+its own::
+
+    taskset -c 12-14 make -f Makefile -f tools/proofs.mk BUILD=/var/cache/fitzroy-hF PROOF_BUDGET=5400 survivor-lane_97
 
 The trials of sections 3 and 4 set ``PROOF_BUDGET`` and ``PROOFS`` on the command
 line, and the unit of top 96 was set with ``units.top_96=fitzroy``. The

@@ -115,6 +115,7 @@ M3    38e938e     both     make signoff, clean clone  SIGNOFF PASS at both level
 E2    63a9415     both     survivor proofs (own)      top's 3 survivors proved equivalent; lane's 4 not (3 no answer, 1 macro pin)
 S6    66c7d0e     both     record runs of T11         lane whole run SIGNOFF PASS; top's placement, routing, slack, power and more recorded
 M4    33d4052     both     make signoff, clean clone  SIGNOFF PASS at both levels (lane 28, top 29 checks), equal to S6
+E3    29ad327     lane     survivor proof, lane 97    undecided at a budget of 5400 s (no relation after 3,836 s)
 ====  ==========  =======  =========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check

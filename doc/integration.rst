@@ -69,8 +69,9 @@ register that stands for the mean clock arrival as its reference pin. That
 register is chosen when the constraints are read. They are read in the
 order of the final stage, so the files name the same registers as the
 flow's own figures. Sign-off extracts again and chooses again, one corner
-at a time, and in run M3 its setup slack at SS was 3.6 ps below the flow's
-(in run M4, sign-off gave +107.5 ps at the top against the flow's +101.8 ps).
+at a time. Its setup slack at SS was 3.6 ps below the flow's in run M3,
+and 5.7 ps above it in run V3, the release build (+107.5 ps at the top
+against the flow's +101.8 ps).
 The driving cell is given without its library, so the files read at every
 corner.
 
@@ -159,11 +160,11 @@ must keep these places, or the straps must be moved with it by the power
 grid script. The feed points that the drop analysis uses are listed in
 ``signoff/fitzroy.bumps.toml``.
 
-The static drop is 1.18% at the top and 0.88% inside a lane (run M4), within
+The static drop is 1.18% at the top and 0.88% inside a lane (run V3), within
 the 2.0% and 1.0% that the 3% budget of the whole block gives each level.
 Power of the workload at the sign-off command's corner is 151.3 mW for the
 whole block, the four lanes at their own runs' power included, and 22.9 mW
-for one lane (run M4).
+for one lane (run V3).
 
 5 Clocks and timing
 ===================
@@ -173,7 +174,7 @@ with their rising edges aligned, because paths between them are timed as
 synchronous. Both enter on the south edge. The clock insertion delay inside
 the block is in the timing models, and the chip's tree must balance the
 block's clock pins to its own registers with it. The models of the layout
-of run M4 give the delays below, from the clock pin to the registers and
+of run V3 give the delays below, from the clock pin to the registers and
 macros, at an input transition of 20 ps. The mean clock arrival that the
 sign-off run reports at SS is 362 ps for ``clk_core`` and 370 ps
 for ``clk_cfg``.
@@ -242,7 +243,7 @@ the project's own checks. Each stage saves its database under
 The items below stand open in ``signoff/pending``, each with its figure.
 
 * The parasitic correlation misses its spread at both levels: mean -0.6% (lane) and +0.2% (top),
-  but 48.9% and 56.8% of nets within 15% against 95% (T11, the layout of M4). Four trials have
+  but 48.9% and 56.8% of nets within 15% against 95% (run V3). Four trials have
   missed it, and its cause is the detailed router's choice of layers net by
   net. Timing is signed off on extracted parasitics, so the miss bears on
   the flow's estimates, not on the delivered timing.

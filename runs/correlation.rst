@@ -12,9 +12,9 @@ mean error within 5% and 95% of nets within 15%. ``make correlation-lane``
 and ``make correlation-fitzroy`` time each level twice at SS, once on the
 global-route database with the fitted per-layer values and once on the
 final database with its SPEF, and compare the wire delay from each net's
-driver to its slowest extracted sink. The figures below are from run T11 (commit
-``66c7d0e``), whose layout M4 rebuilt from a clean clone of ``33d4052``
-with equal sign-off figures.
+driver to its slowest extracted sink. The figures below are from run V3,
+the build of release 1.0 (``make signoff`` in a clean clone of commit
+``e3f04e0``). Every figure below equals those recorded for T11 and M4.
 
 1 Result
 ========

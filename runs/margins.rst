@@ -11,7 +11,9 @@ A margin is what the steps after the stage are expected to take from setup
 slack. The margins stand with their reasons in ``flow/tech/tech.tcl``, and
 the specification's check is that the post-CTS worst setup slack at SS, less
 its margin, lies within 30 ps of the extracted worst slack after routing.
-The figures below are from run T11 (commit ``66c7d0e``), whose layout M4 rebuilt from a clean clone of ``33d4052`` with equal sign-off figures.
+The figures below are from run V3, the build of release 1.0 (``make
+signoff`` in a clean clone of commit ``e3f04e0``). Every figure below
+equals those recorded for T11 and M4.
 
 1 Margins
 =========
@@ -67,4 +69,4 @@ carries the worst paths, which moved the top's routed slack by tens of ps
 across the trials of runs/t7_cts_route.rst, so the check must be run again
 after any change to repair or placement. Sign-off's own timing, with its
 own extraction, gave setup +113.6 ps (lane) and +107.5 ps (top) at SS and
-hold +9.0 ps and +12.9 ps at FF (T11's recorded runs, equal in M4).
+hold +9.0 ps and +12.9 ps at FF (V3, equal in T11 and M4).

@@ -116,6 +116,10 @@ E2    63a9415     both     survivor proofs (own)      top's 3 survivors proved e
 S6    66c7d0e     both     record runs of T11         lane whole run SIGNOFF PASS; top's placement, routing, slack, power and more recorded
 M4    33d4052     both     make signoff, clean clone  SIGNOFF PASS at both levels (lane 28, top 29 checks), equal to S6
 E3    29ad327     lane     survivor proof, lane 97    undecided at a budget of 5400 s (no relation after 3,836 s)
+V1    29ad327     both     make signoff, clean clone  SIGNOFF PASS at both levels (lane 28, top 29 checks); own checks fail on correlation
+V2    29ad327     both     all, --release, V1 build   lane SIGNOFF PASS (29 checks); top cut off after gatesim, no verdict
+V3    e3f04e0     both     make signoff, clean clone  SIGNOFF PASS at both levels (lane 29, top 30 checks, lock compared); own checks fail on correlation
+V4    e3f04e0     both     all, --release, V3 build   SIGNOFF PASS at both levels (lane 29, top 30 checks), figures equal to V3
 ====  ==========  =======  =========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check
@@ -151,3 +155,4 @@ It gave 53.8% (lane) and 50.3% (top) of nets within 15%, against 49.4% and
   mutants.
 * ``t7_cts_route.rst``: T7 to T11, the stage margins and the clock tree
   stage judged on a global route.
+* ``release_runs.rst``: V1 to V4, the build and sign-off of release 1.0.

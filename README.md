@@ -8,13 +8,15 @@ and a top level with 34 SRAM macros in an L-shaped outline.
 
 ![Routed top level](runs/images/fitzroy_final.png)
 
-The design is **not signed off**. `make signoff` from a clean checkout (run
-M4, commit `33d4052`) gave SIGNOFF PASS at both levels, the lane and the
-top. The project's own checks in the same run pass but for the parasitic
-correlation, which misses its spread at both levels after four trials. The routed
-databases, GDS and views that `make signoff` and `make handoff` build from
-that commit are the ones to hand on, as not signed off. The integration
-notes are in doc/integration.rst.
+The design is **not signed off**. Release 1.0 is commit `e3f04e0`, tagged
+`v1.0` (doc/release.rst). `make signoff` from a clean checkout of it (run
+V3) gave SIGNOFF PASS at both levels, the lane and the top, and the sign-off
+command's release runs on the same build (V4) passed at both levels. The
+project's own checks in V3 pass but for the parasitic correlation, which
+misses its spread at both levels after four trials. The routed databases,
+GDS and views that `make signoff` and `make handoff` build from that commit
+are the ones to hand on, as not signed off. The integration notes are in
+doc/integration.rst.
 
 The RTL is frozen at commit `9e2ef1f`, the last change to rtl/. The outline
 that it gives at the starting utilization of 54% is a lane of 138.186 x
@@ -22,33 +24,34 @@ that it gives at the starting utilization of 54% is a lane of 138.186 x
 (die_area_um2 111,602.3, 87,285.1 um2 without the notch), as section 7.6 of
 doc/plan.rst states.
 
-The figures below come from run M4; the runs are recorded in
+The figures below come from run V3 on commit `e3f04e0`; the runs are recorded in
 [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS, extracted, 5% OCV, 40 ps uncertainty | 0 or better | lane +113.6 ps, top +107.5 ps | M4 |
-| Hold slack at FF, extracted | 0 or better | lane +9.0 ps, top +12.9 ps | M4 |
-| Flat timing of the whole block, both modes, SS and FF | 0 or better | setup +106.4 ps, hold +10.5 ps | M4 |
-| Static IR drop on VDD and VSS, lane and top | 1.0% and 2.0% | lane 0.88%, top 1.18% | M4 |
-| Sign-off DRC and LVS | no error | none at either level, LVS pass | M4 |
-| Router markers after routing, ECO and fill | none | 0 at both levels | M4 |
-| Coverage of lines and branches | at least 90% | lane 99.8% and 99.3%, top 99.9% and 99.6% | M4 |
-| Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | lane 27 and 19, top 28 and 19 | M4 |
-| pass1_block_cycles (workload, worst lane) | at most 56 | 52 | M4 |
-| table_build_cycles | at most 16,000 | 3,391 | M4 |
-| Outline (die_area_um2 goal) | lane 11,044 um2, top 111,603 um2 | lane 11,043.8 um2, top 111,602.3 um2 | M4 |
-| Lane starting utilization | 54% | 54% | M4 |
-| Channels between lanes | at most 12 um | 10.8 um | M4 |
-| SLVT share of cells, each level | at most 32% | 0% | M4 |
-| Scan chains | at most 300 flops | lane 243, top 268 | M4 |
-| Parasitic correlation, nets over 20 um | mean within 5%, 95% of nets within 15% | mean -0.6% and +0.2%; 48.9% and 56.8% within 15%, short | M4 |
-| Stage margins (post-CTS slack less margin against extracted) | within 30 ps | lane -7.7 ps, top +14.3 ps | M4 |
-| Lane cells, synthesized (planned 25,000; limits' setting 50,000, 1.5 times allowed) | at most 75,000 | 24,128 | M4 |
-| Top cells of its own, synthesized (planned 42,000; limits' setting 36,000, 1.5 times allowed) | at most 54,000 | 42,119 | M4 |
-| Power of the workload at TT | | lane 22.9 mW, top 151.3 mW with the four lanes | M4 |
-| Sign-off at every level | SIGNOFF PASS | SIGNOFF PASS at the lane (28 checks) and at the top (29 checks) | M4 |
-| The project's own checks | pass | all pass but the correlation | M4 |
+| Setup slack at SS, extracted, 5% OCV, 40 ps uncertainty | 0 or better | lane +113.6 ps, top +107.5 ps | V3 |
+| Hold slack at FF, extracted | 0 or better | lane +9.0 ps, top +12.9 ps | V3 |
+| Flat timing of the whole block, both modes, SS and FF | 0 or better | setup +106.4 ps, hold +10.5 ps | V3 |
+| Static IR drop on VDD and VSS, lane and top | 1.0% and 2.0% | lane 0.88%, top 1.18% | V3 |
+| Sign-off DRC and LVS | no error | none at either level, LVS pass | V3 |
+| Router markers after routing, ECO and fill | none | 0 at both levels | V3 |
+| Coverage of lines and branches | at least 90% | lane 99.8% and 99.3%, top 99.9% and 99.6% | V3 |
+| Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | lane 27 and 19, top 28 and 19 | V3 |
+| pass1_block_cycles (workload, worst lane) | at most 56 | 52 | V3 |
+| table_build_cycles | at most 16,000 | 3,391 | V3 |
+| Outline (die_area_um2 goal) | lane 11,044 um2, top 111,603 um2 | lane 11,043.8 um2, top 111,602.3 um2 | V3 |
+| Lane starting utilization | 54% | 54% | V3 |
+| Channels between lanes | at most 12 um | 10.8 um | V3 |
+| SLVT share of cells, each level | at most 32% | 0% | V3 |
+| Scan chains | at most 300 flops | lane 243, top 268 | V3 |
+| Parasitic correlation, nets over 20 um | mean within 5%, 95% of nets within 15% | mean -0.6% and +0.2%; 48.9% and 56.8% within 15%, short | V3 |
+| Stage margins (post-CTS slack less margin against extracted) | within 30 ps | lane -7.7 ps, top +14.3 ps | V3 |
+| Lane cells, synthesized (planned 25,000; limits' setting 50,000, 1.5 times allowed) | at most 75,000 | 24,128 | V3 |
+| Top cells of its own, synthesized (planned 42,000; limits' setting 36,000, 1.5 times allowed) | at most 54,000 | 42,119 | V3 |
+| Power of the workload at TT | | lane 22.9 mW, top 151.3 mW with the four lanes | V3 |
+| Sign-off at every level | SIGNOFF PASS | SIGNOFF PASS at the lane (29 checks) and at the top (30 checks) | V3 |
+| Sign-off with the release bars (`--release`) | SIGNOFF PASS | lane PASS (29 checks), top PASS (30 checks) | V4 |
+| The project's own checks | pass | all pass but the correlation | V3 |
 
 Closed: the specification and review table (doc/), the reference model and
 its cases, the RTL of both levels (frozen), the self-checking testbench with
@@ -61,7 +64,8 @@ marker, SIGNOFF PASS at both levels with the outline goals, the stage
 margins with room at both levels, the hand-off views of both levels built
 and read back (`make handoff`), the integration notes, the project's own
 checks (floorplan and scan targets, scan shift through every chain,
-four-state reset check, flat timing, stage margins) and `make signoff`.
+four-state reset check, flat timing, stage margins), `make signoff` and
+release 1.0 with the sign-off command's release runs.
 
 Open, each with its figure in signoff/pending and its record in runs/:
 
@@ -75,18 +79,23 @@ Open, each with its figure in signoff/pending and its record in runs/:
   equivalent (E2), but the lane's four are not. One changes only the
   lane's pace by a cycle, which the specification does not fix, two got
   no answer from the proof, and one changes an SRAM pin in idle cycles,
-  which the proof compares as it stands (runs/e2_survivor_proofs.rst);
-* the stage-margin gap follows how far the setup repair after global
-  routing carries the worst paths, which moved the top's routed slack by
-  tens of ps between trials (runs/t7_cts_route.rst), so the CTS margin of
-  -20 ps fits the flow as it stands and the check must be run after any
-  change to repair or placement.
+  which the proof compares as it stands (runs/e2_survivor_proofs.rst).
 
-Run M4 is `make signoff` in a clean clone of commit `33d4052`. It ended with
-`make signoff: FAIL: own-checks`, the correlation alone: the sign-off runs
-of both levels, the scan shift of every chain, the four-state reset check,
-the floorplan and scan checks, flat timing and the stage margins passed,
-with the figures above.
+Two checks pass but depend on conditions outside the design. The
+stage-margin gap follows how far the setup repair after global routing
+carries the worst paths, which moved the top's routed slack by tens of ps
+between trials (runs/t7_cts_route.rst), so the CTS margin of -20 ps fits
+the flow as it stands and the check must be run again after any change to
+repair or placement. The bench's twelve runs took 15.0 s (top) and 17.2 s
+(lane) together in V3, but 42 s in M4 beside other runs, against the
+plan's 40 s (runs/release_runs.rst).
+
+Run V3 is `make signoff` in a clean clone of commit `e3f04e0`. It ended
+with `make signoff: FAIL: own-checks`, the correlation alone: the sign-off
+runs of both levels, the scan shift of every chain, the four-state reset
+check, the floorplan and scan checks, flat timing and the stage margins
+passed, with the figures above. V4 ran the sign-off command with
+`--release` at each level on V3's build (runs/release_runs.rst).
 
 ## Building and testing
 
@@ -125,7 +134,7 @@ make and Python 3.
 
 | Folder | Contents |
 |---|---|
-| doc/ | the interface description (the functional specification), the design plan, the review table and the integration notes |
+| doc/ | the interface description (the functional specification), the design plan, the review table, the integration notes and the release notes |
 | rtl/ | the RTL, one module per file |
 | models/ | simulation models of the SRAM macros and of the kit cells that the wrappers instantiate |
 | model/ | the bit-exact reference model and the case generator |

@@ -10,15 +10,16 @@ Fitzroy-JTX release 1.0
 =========
 
 Release 1.0 hands Fitzroy-JTX to chip integration as a hard macro with its
-hardened partition. It is the tree of commit ``e3f04e0``, tagged ``v1.0``,
-and its RTL is that of the freeze commit. The commits are listed below.
+hardened partition. It is the tree of commit ``e3f04e0``, and its RTL is
+that of the freeze commit. The commits are listed below.
 
-============  ============  ==============================================================
-Item          Commit        Content
-============  ============  ==============================================================
-RTL freeze    ``9e2ef1f``   last change to ``rtl/``; the outline goals join the limits here
-release       ``e3f04e0``   the tree that was built and judged by runs V3 and V4
-============  ============  ==============================================================
+=============  ============  ===========================================================
+Item           Commit        Content
+=============  ============  ===========================================================
+RTL freeze     ``9e2ef1f``   last change to ``rtl/``
+outline goals  ``2a746c8``   the outline of the frozen design joins the locked limits
+release        ``e3f04e0``   the tree that was built and judged by runs V3 and V4
+=============  ============  ===========================================================
 
 The commits after the release change only ``README.md``, ``doc/`` and the
 run records in ``runs/``, which no make target reads. They leave

@@ -8,9 +8,9 @@ and a top level with 34 SRAM macros in an L-shaped outline.
 
 ![Routed top level](runs/images/fitzroy_final.png)
 
-The design is **not signed off**. Release 1.0 is commit `e3f04e0`, tagged
-`v1.0` (doc/release.rst). `make signoff` from a clean checkout of it (run
-V3) gave SIGNOFF PASS at both levels, the lane and the top, and the sign-off
+The design is **not signed off**. Release 1.0 is commit `e3f04e0`
+(doc/release.rst). `make signoff` from a clean checkout of it (run V3) gave
+SIGNOFF PASS at both levels, the lane and the top, and the sign-off
 command's release runs on the same build (V4) passed at both levels. The
 project's own checks in V3 pass but for the parasitic correlation, which
 misses its spread at both levels after four trials. The routed databases,

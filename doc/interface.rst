@@ -379,7 +379,7 @@ the map reads 0 and ignores writes, with response OKAY.
 =======  ==============  ======  ==============================================
 Offset   Name            Access  Content
 =======  ==============  ======  ==============================================
-0x00     ID              RO      0x465A0100
+0x00     ID              RO      0x465A0101
 0x04     CONTROL         WO      0 START1, 1 START2, 2 ABORT, 3 BUILD
 0x08     STATUS          RO/W1C  see 5.2
 0x0C     IRQ_ENABLE      RW      one enable for each sticky STATUS bit
@@ -400,10 +400,42 @@ Offset   Name            Access  Content
 0x50     BUILD_CYCLES    RO      cycles of the last table build
 =======  ==============  ======  ==============================================
 
-``IMAGE``, ``FORMAT`` and ``RESTART`` must not change while a pass runs. The
-output interval R' must hold 1 to 32 blocks, that is 1 to floor(32 / blocks
-per MCU) MCUs. ``START2`` with any other R' sets ``STATUS.ERR_CONFIG`` and
-starts nothing.
+The output interval R' must hold 1 to 32 blocks, that is 1 to floor(32 /
+blocks per MCU) MCUs. ``START2`` with any other R' sets ``STATUS.ERR_CONFIG``
+and starts nothing.
+
+``IMAGE``, ``FORMAT`` and ``RESTART`` are the job registers. A write to one of
+them while a pass runs is answered with SLVERR and has no effect, so software
+can prepare the next job only once the current pass has ended. A ``BUILD``
+counts as pass 1. The port takes one access at a time, and a write is judged
+in the ``clk_cfg`` cycle in which it is taken, by the bits that a ``STATUS``
+read taken in that cycle would return. It is refused when ``BUSY1`` or
+``BUSY2`` is 1 and ``CORE_RESET`` is 0. This gives the outcomes below where a
+write meets the start or the end of a pass.
+
++--------------------------------------+----------------------------------------------+
+| Write taken                          | Outcome                                      |
++======================================+==============================================+
+| right after a ``START1``, ``START2`` | refused, because ``BUSY1`` or ``BUSY2``      |
+| or ``BUILD`` that started a pass     | reads 1 from the cycle after the command is  |
+|                                      | taken, and the next write is taken two       |
+|                                      | cycles after it at the earliest              |
++--------------------------------------+----------------------------------------------+
+| after a command that started         | taken                                        |
+| nothing, such as ``START2`` with R'  |                                              |
+| out of range                         |                                              |
++--------------------------------------+----------------------------------------------+
+| in the cycle in which ``BUSY1`` and  | taken                                        |
+| ``BUSY2`` read 0 again, or later     |                                              |
++--------------------------------------+----------------------------------------------+
+| after ``DONE1``, ``DONE2``,          | taken, because these are set no earlier than |
+| ``ABORTED`` or ``irq`` is seen       | the cycle in which both BUSY bits read 0     |
++--------------------------------------+----------------------------------------------+
+| while the core alone is in reset     | taken, as every other write                  |
++--------------------------------------+----------------------------------------------+
+
+Reads of the job registers, and writes to every other register, are not
+affected.
 
 5.2 STATUS
 ----------
@@ -529,3 +561,19 @@ behind it enters reset is lost, and its packet is cut short without
 ``tlast``. The AXI4-Lite port accepts an access in the first ``clk_cfg``
 cycle after its reset ends. While ``clk_cfg`` logic is in reset, ``awready``,
 ``wready``, ``arready``, ``bvalid``, ``rvalid`` and ``irq`` are 0.
+
+8 Revisions
+===========
+
+The changes to the register behaviour are listed below. Streams, tables and
+resets are the same in both.
+
+========  ====================================================================
+Revision  Change
+========  ====================================================================
+1.0       ``ID`` reads 0x465A0100. Writes to ``IMAGE``, ``FORMAT`` and
+          ``RESTART`` are taken at any time, and one made while a pass runs
+          corrupts that pass.
+1.1       ``ID`` reads 0x465A0101. Writes to the job registers while a pass
+          runs are refused with SLVERR (section 5.1).
+========  ====================================================================

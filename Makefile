@@ -30,6 +30,7 @@ LANE_LIBS   := $(BUILD)/lane/views/lane_SS.lib $(BUILD)/lane/views/lane_FF.lib
 
 include flow/checks/checks.mk
 include flow/handoff/handoff.mk
+include eco/config_lock/eco.mk
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -208,8 +209,10 @@ $(BUILD)/fitzroy/final/fitzroy.odb: $(BUILD)/fitzroy/final/inputs.sha
 # The top's GDS merges the cells' layouts and the lane's GDS into the final
 # DEF. The lane's abstract counts among the LEFs, so that the DEF can place
 # it, and its GDS then fills the four copies. The SRAMs stay empty.
-$(BUILD)/fitzroy/final/fitzroy.gds: $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/lane/final/lane.gds
-	folder=$$(realpath $(@D)) && \
+#
+# $(call merge_top_gds,FOLDER)
+define merge_top_gds
+	folder=$$(realpath $(1)) && \
 	lefs=$$(echo 'source $(TECH); puts [concat $$tech(tech_lef) $$tech(cell_lefs) $$tech(macro_lefs)]' | tclsh) && \
 	layouts=$$(echo 'source $(TECH); puts $$tech(cell_gds)' | tclsh) && \
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
@@ -218,6 +221,10 @@ $(BUILD)/fitzroy/final/fitzroy.gds: $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/
 	    -rd in_files="$$layouts $$(realpath $(BUILD)/lane/final/lane.gds)" \
 	    -rd seal_file= -rd layer_map= -rd tech_file=$$folder/fitzroy.lyt -rd out_file=$$folder/fitzroy.gds \
 	    -r $(FLOW_HOME)/util/def2stream.py > $$folder/gds.log 2>&1 || { tail $$folder/gds.log; exit 1; }
+endef
+
+$(BUILD)/fitzroy/final/fitzroy.gds: $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/lane/final/lane.gds
+	$(call merge_top_gds,$(@D))
 
 # --------------------------------------------------------------------------
 # Pictures
@@ -351,8 +358,9 @@ ci-early: $(BUILD)/lane/place/lane.odb $(BUILD)/lane/views/lane_SS.lib $(BUILD)/
 # Every level from the checkout to GDS, then the sign-off command at each
 # level, one whole run at a time and the lane first, since the top's run
 # reads the lane's. The project's own checks follow on the final netlists
-# and databases. Every step runs even when an earlier one failed, and the
-# target fails if any did, naming them.
+# and databases. The ECO of release 1.1 is then built on the top's final
+# database and signed off with its own checks. Every step runs even when
+# an earlier one failed, and the target fails if any did, naming them.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS   := ci-flow $(BUILD)/fitzroy/place/checks.pass xprop own-checks
 FINAL_NETLISTS := LANE_NETLIST=$(BUILD)/lane/final/lane.v FITZROY_NETLIST=$(BUILD)/fitzroy/final/fitzroy.v
@@ -366,6 +374,12 @@ signoff:
 	$(MAKE) scan-shift-lane $(FINAL_NETLISTS) || failed="$$failed scan-shift-lane"; \
 	$(MAKE) scan-shift-fitzroy $(FINAL_NETLISTS) || failed="$$failed scan-shift-fitzroy"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if $(MAKE) eco-final; then \
+	    signoff run signoff/fitzroy_config_lock.toml -j $(SIGNOFF_JOBS) || failed="$$failed fitzroy_config_lock"; \
+	    $(MAKE) eco-own-checks || failed="$$failed eco-own-checks"; \
+	else \
+	    failed="$$failed eco-final"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 

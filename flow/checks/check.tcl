@@ -5,9 +5,10 @@
 # The report is opened first, so that a run that cannot read its inputs
 # leaves that failure in it rather than the last run's results.
 set level   $::env(LEVEL)
+set stage   [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set failures {}
-file mkdir $::env(BUILD_DIR)/$level/place
-set report [open $::env(BUILD_DIR)/$level/place/checks.rpt w]
+file mkdir $::env(BUILD_DIR)/$level/$stage
+set report [open $::env(BUILD_DIR)/$level/$stage/checks.rpt w]
 
 proc result {name faults} {
     global report failures
@@ -38,7 +39,7 @@ set inputs {}
 if {[catch {
     source flow/lib/setup.tcl
     source flow/lib/scan.tcl
-    set database $build/$level/place/$level.odb
+    set database $build/$level/$stage/$level.odb
     set block_libs {}
     if {$level eq "fitzroy"} {
         set block_libs $build/lane/views/lane_SS.lib

@@ -17,30 +17,32 @@ FLAT_LANE_V    ?= $(BUILD)/lane/final/lane.v
 FLAT_TOP_SPEF  ?= $(BUILD)/fitzroy/final/fitzroy.spef
 FLAT_LANE_SPEF ?= $(BUILD)/lane/final/lane.spef
 FLAT_RUNS      := func_SS func_FF shift_SS shift_FF
+FLAT_BUILD     ?= $(BUILD)
 
 # Every mode and corner runs in a session of its own, and all four run
-# before the verdict, so that each leaves its report.
+# before the verdict, so that each leaves its report. The reports go to
+# FLAT_BUILD/flat.
 flat-timing: $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/lane/final/lane.odb $(TECH) \
              $(FLAT_TOP_V) $(FLAT_LANE_V) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) \
              constraints/fitzroy_func.sdc constraints/fitzroy_shift.sdc flow/checks/flat_timing.tcl
-	@rm -rf $(BUILD)/flat && mkdir -p $(BUILD)/flat
+	@rm -rf $(FLAT_BUILD)/flat && mkdir -p $(FLAT_BUILD)/flat
 	@failed=; \
 	for run in $(FLAT_RUNS); do \
-	    MODE=$${run%_*} CORNER=$${run#*_} FLAT_TOP_V=$(FLAT_TOP_V) FLAT_LANE_V=$(FLAT_LANE_V) \
+	    BUILD_DIR=$(FLAT_BUILD) MODE=$${run%_*} CORNER=$${run#*_} FLAT_TOP_V=$(FLAT_TOP_V) FLAT_LANE_V=$(FLAT_LANE_V) \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
-	        timeout $(CHECK_TIMEOUT) $(call layout,flow/checks/flat_timing.tcl,$(BUILD)/flat/$$run.log); \
+	        timeout $(CHECK_TIMEOUT) $(call layout,flow/checks/flat_timing.tcl,$(FLAT_BUILD)/flat/$$run.log); \
 	    status=$$?; \
-	    if [ $$status -eq 0 ] && [ -f $(BUILD)/flat/$$run.pass ]; then \
-	        echo "$$run: $$(cat $(BUILD)/flat/$$run.pass)"; \
+	    if [ $$status -eq 0 ] && [ -f $(FLAT_BUILD)/flat/$$run.pass ]; then \
+	        echo "$$run: $$(cat $(FLAT_BUILD)/flat/$$run.pass)"; \
 	    elif [ $$status -eq 124 ]; then \
 	        echo "$$run: FAIL: no verdict after $(CHECK_TIMEOUT) s"; \
 	        failed="$$failed $$run"; \
 	    else \
-	        echo "$$run: FAIL (exit $$status): $$(tail -1 $(BUILD)/flat/$$run.log)"; \
+	        echo "$$run: FAIL (exit $$status): $$(tail -1 $(FLAT_BUILD)/flat/$$run.log)"; \
 	        failed="$$failed $$run"; \
 	    fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "flat-timing: FAIL:$$failed, see $(BUILD)/flat/"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "flat-timing: FAIL:$$failed, see $(FLAT_BUILD)/flat/"; exit 1; fi; \
 	echo "flat-timing: PASS"
 
 # --------------------------------------------------------------------------

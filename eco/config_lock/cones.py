@@ -405,8 +405,11 @@ def main():
             detached.add((name, pin))
     removed = set()
 
+    # A net that the new cones take over keeps its driver.
+    reused = set(net_map.values())
+
     def dead(net):
-        if net in final.ports:
+        if net in final.ports or net in reused:
             return False
         return all(load[0] in removed or load in detached for load in final.loads.get(net, []))
 

@@ -328,18 +328,23 @@ early: $(BUILD)/lane/place/lane.odb $(BUILD)/fitzroy/place/fitzroy.odb
 # netlist is proved equal to the RTL, and the early sign-off run holds each
 # level's constraints: the lane on its placed DEF, the top on its netlist.
 # The top's run reads the lane's views, which come from the routed lane.
-# The two bench runs and the layout run side by side, each on its own
-# cores.
-.PHONY: ci ci-bench-lane ci-bench-fitzroy ci-layout ci-early
+# The bench of release 1.1's ECO runs on its patched copy of the RTL and
+# bench. The three bench runs and the layout run side by side, each on its
+# own cores.
+.PHONY: ci ci-bench-lane ci-bench-fitzroy ci-bench-config-lock ci-layout ci-early
 
 ci:
-	$(MAKE) -j 3 ci-bench-lane ci-bench-fitzroy ci-layout
+	$(MAKE) -j 4 ci-bench-lane ci-bench-fitzroy ci-bench-config-lock ci-layout
 
 ci-bench-lane:
 	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants
 
 ci-bench-fitzroy:
 	signoff run signoff/fitzroy.toml --only lock,design,bench,coverage,mutants
+
+ci-bench-config-lock:
+	$(MAKE) eco-source
+	signoff run signoff/fitzroy_config_lock.toml --only lock,design,bench,coverage,mutants
 
 ci-layout:
 	$(MAKE) model-check

@@ -169,3 +169,16 @@ handoff:
 	$(MAKE) --no-print-directory eco-handoff || failed="$$failed eco-handoff"; \
 	if [ -n "$$failed" ]; then echo "handoff: FAIL:$$failed"; exit 1; fi; \
 	echo "handoff: PASS"
+
+# --------------------------------------------------------------------------
+# Picture for the run record
+# --------------------------------------------------------------------------
+
+$(ECO)/fitzroy/final/eco.png: $(ECO)/fitzroy/final/fitzroy.odb eco/config_lock/picture.tcl
+	QT_QPA_PLATFORM=offscreen REPORT=$(@D)/eco.rpt DEF=$(@D)/fitzroy.def PNG=$@ BLOCK_LEFS=$(BUILD)/lane/views/lane.lef \
+	    openroad -gui -exit -no_init eco/config_lock/picture.tcl > $(@D)/picture.log 2>&1
+
+.PHONY: eco-picture
+eco-picture: $(ECO)/fitzroy/final/eco.png
+	mkdir -p runs/images
+	convert $< -resize 600x600 runs/images/config_lock_eco.png

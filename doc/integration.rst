@@ -234,7 +234,8 @@ final-lane`` builds the lane from synthesis through the ECO stage and fill to
 GDS and its timing views, and ``make final-fitzroy`` builds the top on the
 lane's views. ``make handoff`` collects and reads back the views of both
 levels, and ``make signoff`` runs the sign-off command at both levels and
-the project's own checks. Each stage saves its database under
+the project's own checks, and then builds and signs off the ECO of release
+1.1 (section 10). Each stage saves its database under
 ``build/LEVEL/STAGE/`` and is redone only when its inputs' content changes.
 
 9 Known misses
@@ -251,3 +252,42 @@ The items below stand open in ``signoff/pending``, each with its figure.
   only the lane's pace by a cycle, two got no answer, and one changes an
   SRAM pin in idle cycles. Each is traced to change no output, and the
   top's three survivors are proved equivalent (runs/e2_survivor_proofs.rst).
+
+10 Release 1.1
+==============
+
+Release 1.1 changes the register behaviour alone, as an ECO on the top of
+release 1.0. The lane, the ports, the pins and their order, the outline,
+the clock tree and the place of every 1.0 cell are those of release 1.0.
+
+10.1 Software
+-------------
+
+The changes that a driver sees are listed below (interface description,
+sections 5.1 and 8).
+
+===================================================  ===================================  ================================
+Item                                                 Release 1.0                          Release 1.1
+===================================================  ===================================  ================================
+``ID``                                               0x465A0100                           0x465A0101
+job register write while ``BUSY1`` or ``BUSY2``      taken, and corrupts the running job  answered with SLVERR, no effect
+job register write outside a pass or in core reset   taken                                taken
+===================================================  ===================================  ================================
+
+A driver writes the job registers before ``START1``, ``START2`` or
+``BUILD``, and prepares the next job once ``DONE1``, ``DONE2``,
+``ABORTED`` or ``irq`` has been seen, or ``STATUS`` shows both BUSY bits at
+0. Such a write is always taken. A driver that must serve both releases
+reads ``ID`` and checks ``BRESP`` of its job register writes, since a
+refused write leaves the old value in place.
+
+10.2 Views
+----------
+
+``make handoff`` builds the views of both releases. Those of release 1.1
+come from the ECO's final database and stand in
+``build/config_lock/handoff/fitzroy/``, with the same file names and the
+same read-back as in section 2.1 (``build/config_lock/handoff/readback.rpt``).
+The lane's views are those of release 1.0. ``make eco-views`` builds the
+1.1 views alone, and ``make eco-final`` the ECO's database and GDS under
+``build/config_lock/fitzroy/final/``.

@@ -89,6 +89,7 @@ T11   66c7d0e     fitzroy  route    0 ps   +105.3 ps    0      +11.8 ps  0      
 C1    58e34e0     fitzroy  synth    -217   -217.1 ps    -77.7  n/r       n/r       n/r    42,022 cells
 C2    58e34e0     fitzroy  synth    -357   -356.7 ps    -72.9  n/r       n/r       n/r    41,821 cells
 C3    58e34e0     fitzroy  synth    -30    -29.8 ps     -2.3   n/r       n/r       n/r    42,572 cells
+X1    3082b92     fitzroy  eco 1.1  0 ps   +94.4 ps     0      +12.9 ps  -         0      317.0 x 352.1
 ====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
 
 The sign-off command's runs are listed below. ``runs/signoff.csv`` is
@@ -120,6 +121,8 @@ V1    29ad327     both     make signoff, clean clone  SIGNOFF PASS at both level
 V2    29ad327     both     all, --release, V1 build   lane SIGNOFF PASS (29 checks); top cut off after gatesim, no verdict
 V3    e3f04e0     both     make signoff, clean clone  SIGNOFF PASS at both levels (lane 29, top 30 checks, lock compared); own checks fail on correlation
 V4    e3f04e0     both     all, --release, V3 build   SIGNOFF PASS at both levels (lane 29, top 30 checks), figures equal to V3
+X1    3082b92     ECO 1.1  all, X1 build              SIGNOFF FAIL, 29 passed; levels (no lane run in the build) and record (no row yet)
+X2    160cf4a     ECO 1.1  lane, then all --record    SIGNOFF PASS lane (29 checks) and ECO (30 checks); ECO's rows recorded
 ====  ==========  =======  =========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check
@@ -156,3 +159,5 @@ It gave 53.8% (lane) and 50.3% (top) of nets within 15%, against 49.4% and
 * ``t7_cts_route.rst``: T7 to T11, the stage margins and the clock tree
   stage judged on a global route.
 * ``release_runs.rst``: V1 to V4, the build and sign-off of release 1.0.
+* ``x1_config_lock_eco.rst``: X1 and X2, the job register lock of release
+  1.1 as an ECO on the released top.

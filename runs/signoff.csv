@@ -14,6 +14,21 @@ fitzroy,setup_slack_ns,0.107459
 fitzroy,synth_cells,42119
 fitzroy,timed_endpoints,48033
 fitzroy,wire_length_um,927318
+fitzroy_config_lock,bench_pass1_block_cycles,52
+fitzroy_config_lock,bench_table_build_cycles,3391
+fitzroy_config_lock,cell_area_um2,8342.06
+fitzroy_config_lock,core_area_um2,111602
+fitzroy_config_lock,die_area_um2,111602
+fitzroy_config_lock,excepted_endpoints,8
+fitzroy_config_lock,exceptions,8
+fitzroy_config_lock,hold_slack_ns,0.012894
+fitzroy_config_lock,max_delays_ns,1.25
+fitzroy_config_lock,period_ns,1.25
+fitzroy_config_lock,power_mw,151.782
+fitzroy_config_lock,setup_slack_ns,0.108329
+fitzroy_config_lock,synth_cells,42013
+fitzroy_config_lock,timed_endpoints,48033
+fitzroy_config_lock,wire_length_um,932259
 lane,bench_pass1_block_cycles,52
 lane,bench_table_build_cycles,3391
 lane,cell_area_um2,4883.24

@@ -119,7 +119,38 @@ X1's sign-off run passed 29 checks and failed two::
 
 Both failures are of the run's setting, not of the design: the lane's own
 sign-off had not been run in that build folder, and the ECO had no record
-yet. X2 ran the lane first and recorded the ECO (section 5).
+yet. X2 ran the lane's sign-off on the same build (SIGNOFF PASS, 29
+checks) and then the ECO's with ``--record`` (40 minutes at 8 threads),
+which passed::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  mutants      2 of 2 items passed, 1782 s
+    PASS  drc          3 of 3 items passed, 2263 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS fitzroy_config_lock: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+X2's main figures, written to ``runs/signoff.csv``, are listed below with
+those of release 1.0's top in V3.
+
+================================  ==========  ==========
+Figure                            1.0 (V3)    1.1 (X2)
+================================  ==========  ==========
+setup slack at SS                 +107.5 ps   +108.3 ps
+hold slack at FF                  +12.9 ps    +12.9 ps
+static IR drop (limit 2.0%)       1.18%       1.18%
+power of the workload at TT       151.3 mW    151.8 mW
+cells synthesized                 42,119      42,013
+wire length                       927,318 um  932,259 um
+coverage, lines and branches      99.9/99.6%  99.9/99.7%
+mutants caught, all and control   28 and 19   28 and 19
+================================  ==========  ==========
+
+The mutant draw of the patched RTL left the same three survivors as 1.0's
+top (``lane_infifo.sv:60``, ``lane_frontend.sv:137``,
+``top_assembler.sv:287``). They are proved equivalent on the frozen RTL
+(E2), and the patch changes none of their modules; the proofs were not run
+again on the patched copy.
 
 The frozen check held ports, pins, pin order, outline, clock tree and
 placement to the released final database, with the 90 old cells excepted.

@@ -1,9 +1,9 @@
 .. ==========================================================================
-.. release.rst : release 1.0 of fitzroy
+.. release.rst : releases 1.0 and 1.1 of fitzroy
 .. ==========================================================================
 
 ============================
-Fitzroy-JTX release 1.0
+Fitzroy-JTX releases
 ============================
 
 1 Release
@@ -111,3 +111,98 @@ but 42 s in M4 beside other runs, against the plan's 40 s.
 
 Timing is signed off on extracted parasitics, so the correlation miss bears
 on the flow's estimates and not on the delivered timing.
+
+5 Release 1.1
+=============
+
+Release 1.1 refuses writes to the job registers ``IMAGE``, ``FORMAT`` and
+``RESTART`` while a pass runs, with SLVERR, and reads ``ID`` as
+0x465A0101 (interface description, sections 5.1 and 8). It was made as an
+ECO on release 1.0: the frozen RTL, the 1.0 scripts and the 1.0 databases
+are unchanged, and ``make`` still rebuilds them. The commits are listed
+below.
+
+=============  ============  ===========================================================
+Item           Commit        Content
+=============  ============  ===========================================================
+base           ``e3f04e0``   release 1.0, whose top's final database the ECO starts from
+specification  ``b298db9``   the 1.1 behaviour, and the RTL and bench patches
+release        ``876ebd5``   the tree that was built and judged by run V5
+=============  ============  ===========================================================
+
+5.1 The ECO
+-----------
+
+``eco/config_lock/rtl.patch`` and ``bench.patch`` are applied to a copy of
+the RTL and bench, which is synthesized by the top's script. The changed
+cones are found by comparing both synthesized netlists register by
+register, and only they are carried into a copy of the released top's
+final database, with every other cell fixed (runs/x1_config_lock_eco.rst).
+The ECO's figures are listed below.
+
+==============================  ================================================
+Figure                          Value
+==============================  ================================================
+register inputs changed         66 (64 job register bits, ``bresp_error``,
+                                ``rdata_q[0]``)
+cells added                     111 (96 of the cones, 15 repair buffers)
+cells removed                   90
+cells resized, cells moved      0 and 0
+nets rerouted                   542
+setup at SS, before and after   +101.8 ps and +94.4 ps (flow), +108.3 ps
+                                (sign-off)
+hold at FF, before and after    +12.7 ps and +12.9 ps (flow), +12.9 ps
+                                (sign-off)
+router markers, antennas        0 and 0, before and after
+==============================  ================================================
+
+5.2 Verdicts
+------------
+
+Run V5 ran ``make signoff`` in a clean clone of the release commit with an
+empty home folder, placed where the locked limits are found. It built
+release 1.0's lane and top, signed both off, ran the own checks of 1.0,
+then built the ECO and signed it off with ``signoff/fitzroy_config_lock.toml``
+and the own checks that apply to it.
+
+It took 88 minutes. The verdicts are listed below.
+
+==================================  ========================================================
+Check                               Result in V5
+==================================  ========================================================
+sign-off, lane                      SIGNOFF PASS, 29 checks
+sign-off, top of release 1.0        SIGNOFF PASS, 30 checks
+sign-off, ECO of release 1.1        SIGNOFF PASS, 31 checks, the lock and record included
+frozen check of the ECO             pass, 90 removed cells excepted, targets met
+own checks of release 1.0           pass but the parasitic correlation (48.9% and 56.8%)
+floorplan and scan checks, ECO      pass, 12 items
+scan shift of every chain, ECO      pass, 168 chains, 41,429 flops
+four-state reset check, ECO         pass, 729 core and 727 register samples
+flat timing with the lane, ECO      pass, setup +94.4 ps at SS, hold +10.5 ps at FF
+==================================  ========================================================
+
+``make signoff`` ended with ``make signoff: FAIL: own-checks``, the
+correlation of release 1.0 alone. The ECO's database in V5 is identical,
+byte for byte in its DEF, to the one of runs X1 and X2, so the figures of
+section 5.1 are V5's.
+
+5.3 Views
+---------
+
+``make handoff`` builds the views of both releases. The 1.1 views come
+from the ECO's final database and stand in ``build/config_lock/handoff/``,
+with the same files as 1.0's (section 3) and the lane's views of 1.0
+(integration notes, section 10). All 18 read-backs of the 1.1 views passed
+on V5's build, with the timing from the handed-off netlist, SPEF and
+constraints equal to the flow's figures to 0.0 ps. The 1.1 abstract equals
+1.0's line for line.
+
+5.4 Open items
+--------------
+
+The items of section 4 stay open in release 1.1: the parasitic
+correlation, which the ECO does not route globally and which stays listed
+with release 1.0's figures, and the lane's four surviving mutants, since
+the lane is not touched. The ECO's configuration was not run with the
+release bars (``--release``). The design is **not signed off**, because
+the correlation own check fails.

@@ -2,9 +2,9 @@
 .. x1_config_lock_eco.rst : the job register lock as an ECO on release 1.0
 .. ==========================================================================
 
-=======================================================
-X1 and X2: the job register lock as an ECO on the top
-=======================================================
+===========================================================
+X1, X2 and V5: the job register lock as an ECO on the top
+===========================================================
 
 Release 1.1 refuses writes to ``IMAGE``, ``FORMAT`` and ``RESTART`` while a
 pass runs and reads ``ID`` as 0x465A0101 (interface description, sections
@@ -210,3 +210,24 @@ released top's margin record stands. The parasitic correlation compares
 global routing of the whole block with extraction, and the ECO routes 542
 nets only, so the item stays listed as in release 1.0. The lane's checks
 are those of release 1.0, since the lane is not touched.
+
+6 Release run
+=============
+
+V5 ran ``make signoff`` in a clean clone of the release commit ``876ebd5``
+with an empty home folder, placed where the locked limits are found. It
+rebuilt release 1.0's lane and top, signed both off and ran their own
+checks, then built the ECO and signed it off, 88 minutes in all::
+
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fitzroy: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    own-checks: FAIL: correlation-lane correlation-fitzroy
+    SIGNOFF PASS fitzroy_config_lock: 31 passed; not applicable: antenna, rebuilt, faults
+    eco-own-checks: PASS
+    make signoff: FAIL: own-checks
+
+The ECO's DEF in V5 is byte for byte that of X1 and X2, and its figures
+equal X2's. ``make handoff`` on V5's build then built and read back the
+views of both releases (``handoff: PASS``). The 1.1 abstract equals 1.0's,
+and the 24 compared slack figures of the 1.1 read-back differ from the
+flow's by 0.0 ps.

@@ -8,15 +8,22 @@ and a top level with 34 SRAM macros in an L-shaped outline.
 
 ![Routed top level](runs/images/fitzroy_final.png)
 
-The design is **not signed off**. Release 1.0 is commit `e3f04e0`
-(doc/release.rst). `make signoff` from a clean checkout of it (run V3) gave
-SIGNOFF PASS at both levels, the lane and the top, and the sign-off
-command's release runs on the same build (V4) passed at both levels. The
-project's own checks in V3 pass but for the parasitic correlation, which
-misses its spread at both levels after four trials. The routed databases,
-GDS and views that `make signoff` and `make handoff` build from that commit
-are the ones to hand on, as not signed off. The integration notes are in
+The design is **not signed off**. Release 1.1 is commit `876ebd5`
+(doc/release.rst, section 5). It is release 1.0 with one functional ECO on
+the top: writes to the job registers `IMAGE`, `FORMAT` and `RESTART` while a
+pass runs are refused with SLVERR, and `ID` reads 0x465A0101. `make
+signoff` from a clean checkout of it (run V5) gave SIGNOFF PASS at the lane,
+the top and the ECO. The project's own checks pass but for the parasitic
+correlation, which misses its spread at both levels after four trials. The
+ECO's database, GDS and views that `make signoff` and `make handoff` build
+from that commit are the ones to hand on, as not signed off. The
+integration notes, with what changed for software, are in
 doc/integration.rst.
+
+Release 1.0 is commit `e3f04e0`. `make signoff` from a clean checkout of it
+(run V3) gave SIGNOFF PASS at both levels, and the sign-off command's
+release runs on the same build (V4) passed at both levels. Its RTL, scripts
+and databases are unchanged in release 1.1, and `make` still rebuilds them.
 
 The RTL is frozen at commit `9e2ef1f`, the last change to rtl/. The outline
 that it gives at the starting utilization of 54% is a lane of 138.186 x
@@ -24,8 +31,9 @@ that it gives at the starting utilization of 54% is a lane of 138.186 x
 (die_area_um2 111,602.3, 87,285.1 um2 without the notch), as section 7.6 of
 doc/plan.rst states.
 
-The figures below come from run V3 on commit `e3f04e0`; the runs are recorded in
-[runs/](runs/runs.rst).
+The figures of the table below come from run V3 on commit `e3f04e0`, the
+lane and the top of release 1.0, which release 1.1 keeps; the runs are
+recorded in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,6 +61,27 @@ The figures below come from run V3 on commit `e3f04e0`; the runs are recorded in
 | Sign-off with the release bars (`--release`) | SIGNOFF PASS | lane PASS (29 checks), top PASS (30 checks) | V4 |
 | The project's own checks | pass | all pass but the correlation | V3 |
 
+The ECO of release 1.1 on the released top gave the figures below, in run
+V5 on commit `876ebd5` (runs/x1_config_lock_eco.rst). Its targets were set
+from the size of the changed cones before the ECO was run.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added (cones 96, a quarter for repair) | at most 120 | 111 | V5 |
+| Cells removed (old cells of the cones) | at most 90 | 90 | V5 |
+| Cells moved | 0 | 0 | V5 |
+| Nets rerouted (cones 448, a quarter for repair and neighbours) | at most 560 | 542 | V5 |
+| Ports, pins, pin order, outline, clock tree, placement of release 1.0 | unchanged | unchanged, 90 removed cells excepted | V5 |
+| Setup slack at SS, extracted | 0 or better | +108.3 ps | V5 |
+| Hold slack at FF, extracted | 0 or better | +12.9 ps | V5 |
+| Static IR drop, top | 2.0% | 1.18% | V5 |
+| Equivalence with the patched RTL synthesized anew | proved | proved | V5 |
+| Bench, 12 runs with lock_passes, lock_edge, lock_reset | pass | pass | V5 |
+| Coverage of lines and branches | at least 90% | 99.9% and 99.7% | V5 |
+| Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | 28 and 19 | V5 |
+| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS (31 checks, lock and record included) | V5 |
+| Own checks on the ECO'd top | pass | pass: floorplan and scan checks, scan shift of 168 chains, four-state reset check, flat timing (+94.4 ps, +10.5 ps) | V5 |
+
 Closed: the specification and review table (doc/), the reference model and
 its cases, the RTL of both levels (frozen), the self-checking testbench with
 both figures, a dense-lane run and a job whose last input byte arrives after
@@ -65,7 +94,11 @@ margins with room at both levels, the hand-off views of both levels built
 and read back (`make handoff`), the integration notes, the project's own
 checks (floorplan and scan targets, scan shift through every chain,
 four-state reset check, flat timing, stage margins), `make signoff` and
-release 1.0 with the sign-off command's release runs.
+release 1.0 with the sign-off command's release runs, and release 1.1: the
+job register lock specified, patched and tested, the ECO stage on the
+released top, its own sign-off configuration with a frozen table and
+targets, its own checks, its views read back, and `make signoff` through
+it.
 
 Open, each with its figure in signoff/pending and its record in runs/:
 
@@ -79,7 +112,13 @@ Open, each with its figure in signoff/pending and its record in runs/:
   equivalent (E2), but the lane's four are not. One changes only the
   lane's pace by a cycle, which the specification does not fix, two got
   no answer from the proof, and one changes an SRAM pin in idle cycles,
-  which the proof compares as it stands (runs/e2_survivor_proofs.rst).
+  which the proof compares as it stands (runs/e2_survivor_proofs.rst);
+* in release 1.1, the correlation stays listed with release 1.0's figures,
+  since the ECO routes only its own nets, and the stage margins are those
+  of release 1.0, since the ECO builds no clock tree. The ECO's
+  configuration was not run with the release bars (`--release`), and the
+  top's three mutant proofs were not run again on the patched copy, whose
+  patch touches none of their modules.
 
 Two checks pass but depend on conditions outside the design. The
 stage-margin gap follows how far the setup repair after global routing
@@ -97,6 +136,13 @@ check, the floorplan and scan checks, flat timing and the stage margins
 passed, with the figures above. V4 ran the sign-off command with
 `--release` at each level on V3's build (runs/release_runs.rst).
 
+Run V5 is `make signoff` in a clean clone of commit `876ebd5`, release 1.1,
+placed where the locked limits are found (88 minutes). It gave SIGNOFF PASS
+at the lane (29 checks), the top (30) and the ECO (31), the own checks of
+the ECO passed, and it ended with `make signoff: FAIL: own-checks`, the
+correlation of release 1.0 alone. `make handoff` on V5's build passed for
+both releases, with all 18 read-backs of each (doc/release.rst, section 5).
+
 ## Building and testing
 
 The test command, which CI runs from a clean checkout, is
@@ -104,7 +150,8 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the model's self-test, the sign-off command's lock, design, bench,
-coverage and mutant checks at both levels, the lane through synthesis,
+coverage and mutant checks at both levels and on the patched copy of
+release 1.1's ECO, the lane through synthesis,
 floorplan, power grid and global placement with the project's floorplan and
 scan checks, the equivalence proof of the lane's placed netlist against the
 RTL, and the early sign-off runs of both levels.
@@ -116,11 +163,15 @@ checks: the scan shift simulation of every chain on the final netlists, the
 four-state reset check, the floorplan and scan checks of both levels, flat
 timing of the whole block (`make flat-timing`), the parasitic correlation
 (`make correlation-lane`, `make correlation-fitzroy`) and the stage margins
-(`make margins-lane`, `make margins-fitzroy`). It names every step that
+(`make margins-lane`, `make margins-fitzroy`). It then builds the ECO of
+release 1.1 on the top's final database (`make eco-final`), runs the
+sign-off command on it with signoff/fitzroy_config_lock.toml, and the own
+checks that apply to it (`make eco-own-checks`). It names every step that
 failed. `make fit-rc` refits the wire values of flow/tech/layer_rc.tcl after a
 layout change. Other targets are `make model` (regenerates tests/cases),
 `make synth-lane`, `make place-fitzroy`, `make final-lane`,
-`make final-fitzroy`, `make handoff` (the hand-off views, each read back)
+`make final-fitzroy`, `make handoff` (the hand-off views of both releases,
+each read back), `make eco-views`, `make eco-picture`
 and `make pictures`. Results go to build/, which may be a
 link to a cache folder.
 
@@ -142,6 +193,7 @@ make and Python 3.
 | tb/ | the self-checking top-level testbench and unit benches |
 | constraints/ | SDC of both levels in function and shift mode |
 | flow/ | the layout scripts of each level (floorplan, power grid, placement, clock tree, routing, ECO, finishing and views), with the technology set-up and fitted wire values in tech/, shared procedures in lib/, the own checks in checks/ and the hand-off views in handoff/ |
+| eco/ | the ECO of release 1.1: the RTL and bench patches, the cone comparison, the layout stage, its make rules and picture script |
 | tools/ | everything that names the tools, with their versions |
-| signoff/ | sign-off configurations, the bump list, the locked limits and the pending list |
+| signoff/ | sign-off configurations (lane, top, and the ECO of release 1.1), the settings that both top releases share, the bump list, the locked limits and the pending list |
 | runs/ | the table of runs, their records and the layout pictures |

@@ -203,6 +203,9 @@ constraints equal to the flow's figures to 0.0 ps. The 1.1 abstract equals
 The items of section 4 stay open in release 1.1: the parasitic
 correlation, which the ECO does not route globally and which stays listed
 with release 1.0's figures, and the lane's four surviving mutants, since
-the lane is not touched. The ECO's configuration was not run with the
-release bars (``--release``). The design is **not signed off**, because
-the correlation own check fails.
+the lane is not touched. The design is **not signed off**, because the
+correlation own check fails.
+
+Run V6 ran the ECO's configuration with the release bars (``--release``)
+on V5's build, with its reports in a folder of their own: SIGNOFF PASS, 31
+checks, report ``"release": true``.

@@ -124,6 +124,7 @@ V4    e3f04e0     both     all, --release, V3 build   SIGNOFF PASS at both level
 X1    3082b92     ECO 1.1  all, X1 build              SIGNOFF FAIL, 29 passed; levels (no lane run in the build) and record (no row yet)
 X2    160cf4a     ECO 1.1  lane, then all --record    SIGNOFF PASS lane (29 checks) and ECO (30 checks); ECO's rows recorded
 V5    876ebd5     all      make signoff, clean clone  SIGNOFF PASS lane (29), top (30), ECO 1.1 (31 checks); own checks fail on correlation
+V6    876ebd5     ECO 1.1  all, --release, V5 build   SIGNOFF PASS (31 checks), report release=true
 ====  ==========  =======  =========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check
@@ -160,5 +161,5 @@ It gave 53.8% (lane) and 50.3% (top) of nets within 15%, against 49.4% and
 * ``t7_cts_route.rst``: T7 to T11, the stage margins and the clock tree
   stage judged on a global route.
 * ``release_runs.rst``: V1 to V4, the build and sign-off of release 1.0.
-* ``x1_config_lock_eco.rst``: X1, X2 and V5, the job register lock of
-  release 1.1 as an ECO on the released top, and its release run.
+* ``x1_config_lock_eco.rst``: X1, X2, V5 and V6, the job register lock of
+  release 1.1 as an ECO on the released top, and its release runs.

@@ -2,9 +2,9 @@
 .. x1_config_lock_eco.rst : the job register lock as an ECO on release 1.0
 .. ==========================================================================
 
-===========================================================
-X1, X2 and V5: the job register lock as an ECO on the top
-===========================================================
+===============================================================
+X1, X2, V5 and V6: the job register lock as an ECO on the top
+===============================================================
 
 Release 1.1 refuses writes to ``IMAGE``, ``FORMAT`` and ``RESTART`` while a
 pass runs and reads ``ID`` as 0x465A0101 (interface description, sections
@@ -231,3 +231,10 @@ equal X2's. ``make handoff`` on V5's build then built and read back the
 views of both releases (``handoff: PASS``). The 1.1 abstract equals 1.0's,
 and the 24 compared slack figures of the 1.1 read-back differ from the
 flow's by 0.0 ps.
+
+V6 then ran the ECO's configuration with ``--release`` on V5's build, with
+``--out`` to a folder of its own (31 minutes at 10 threads)::
+
+    SIGNOFF PASS fitzroy_config_lock: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its report carries ``"release": true``.

@@ -80,6 +80,7 @@ from the size of the changed cones before the ECO was run.
 | Coverage of lines and branches | at least 90% | 99.9% and 99.7% | V5 |
 | Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | 28 and 19 | V5 |
 | Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS (31 checks, lock and record included) | V5 |
+| Sign-off of the ECO with the release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (31 checks) | V6 |
 | Own checks on the ECO'd top | pass | pass: floorplan and scan checks, scan shift of 168 chains, four-state reset check, flat timing (+94.4 ps, +10.5 ps) | V5 |
 
 Closed: the specification and review table (doc/), the reference model and
@@ -115,8 +116,7 @@ Open, each with its figure in signoff/pending and its record in runs/:
   which the proof compares as it stands (runs/e2_survivor_proofs.rst);
 * in release 1.1, the correlation stays listed with release 1.0's figures,
   since the ECO routes only its own nets, and the stage margins are those
-  of release 1.0, since the ECO builds no clock tree. The ECO's
-  configuration was not run with the release bars (`--release`), and the
+  of release 1.0, since the ECO builds no clock tree. The
   top's three mutant proofs were not run again on the patched copy, whose
   patch touches none of their modules.
 

@@ -22,8 +22,16 @@ WRAPPERS    := $(wildcard rtl/mem_*.sv) rtl/clock_gate.sv rtl/reset_sync.sv
 LANE_RTL    ?= $(wildcard rtl/lane*.sv) $(WRAPPERS)
 FITZROY_RTL ?= $(wildcard rtl/*.sv)
 
+# A clock grade other than 800 MHz builds in a folder of its own, with its
+# own function-mode constraints and flow settings (flow/grade_900/).
+GRADE        ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_TCL    := $(if $(GRADE),flow/grade_$(GRADE)/lane.tcl flow/grade_$(GRADE)/fitzroy.tcl)
+LANE_SDC     := constraints/lane$(GRADE_SUFFIX)_func.sdc
+FITZROY_SDC  := constraints/fitzroy$(GRADE_SUFFIX)_func.sdc
+
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
-LIB_TCL     := flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl
+LIB_TCL     := flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl $(GRADE_TCL)
 TECH        := $(BUILD)/tech/tech.tcl
 LANE_VIEWS  := $(BUILD)/lane/views/lane_SS.lib
 LANE_LIBS   := $(BUILD)/lane/views/lane_SS.lib $(BUILD)/lane/views/lane_FF.lib
@@ -59,7 +67,7 @@ $(BUILD)/tech/inputs.sha: FORCE
 	$(call stamp,flow/tech/tech.tcl flow/tech/layer_rc.tcl $(FLOW_HOME)/platforms/asap7/config.mk)
 
 $(TECH): $(BUILD)/tech/inputs.sha
-	tclsh flow/tech/tech.tcl $@
+	tclsh flow/tech/tech.tcl $@ $(GRADE)
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -70,36 +78,36 @@ $(BUILD)/%/synth/inputs.sha: $(TECH) FORCE
 
 $(BUILD)/lane/synth/lane.v: $(BUILD)/lane/synth/inputs.sha
 	rm -rf $(@D)/stages
-	$(call synthesize,lane,constraints/lane_func.sdc,$(@D),$(LANE_RTL))
+	$(call synthesize,lane,$(LANE_SDC),$(@D),$(LANE_RTL))
 
 $(BUILD)/fitzroy/synth/fitzroy.v: $(BUILD)/fitzroy/synth/inputs.sha
 	rm -rf $(@D)/stages
-	$(call synthesize,fitzroy,constraints/fitzroy_func.sdc,$(@D),$(FITZROY_RTL))
+	$(call synthesize,fitzroy,$(FITZROY_SDC),$(@D),$(FITZROY_RTL))
 
 # --------------------------------------------------------------------------
 # Lane layout
 # --------------------------------------------------------------------------
 
 $(BUILD)/lane/floorplan/inputs.sha: $(BUILD)/lane/synth/lane.v FORCE
-	$(call stamp,flow/lane/floorplan.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(BUILD)/lane/synth/lane.v)
+	$(call stamp,flow/lane/floorplan.tcl $(LIB_TCL) $(TECH) $(LANE_SDC) $(BUILD)/lane/synth/lane.v)
 
 $(BUILD)/lane/floorplan/lane.odb: $(BUILD)/lane/floorplan/inputs.sha
 	$(call layout,flow/lane/floorplan.tcl,$(@D)/floorplan.log)
 
 $(BUILD)/lane/pdn/inputs.sha: $(BUILD)/lane/floorplan/lane.odb FORCE
-	$(call stamp,flow/lane/pdn.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(BUILD)/lane/floorplan/lane.odb)
+	$(call stamp,flow/lane/pdn.tcl $(LIB_TCL) $(TECH) $(LANE_SDC) $(BUILD)/lane/floorplan/lane.odb)
 
 $(BUILD)/lane/pdn/lane.odb: $(BUILD)/lane/pdn/inputs.sha
 	$(call layout,flow/lane/pdn.tcl,$(@D)/pdn.log)
 
 $(BUILD)/lane/place/inputs.sha: $(BUILD)/lane/pdn/lane.odb FORCE
-	$(call stamp,flow/lane/place.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(BUILD)/lane/pdn/lane.odb)
+	$(call stamp,flow/lane/place.tcl $(LIB_TCL) $(TECH) $(LANE_SDC) $(BUILD)/lane/pdn/lane.odb)
 
 $(BUILD)/lane/place/lane.odb: $(BUILD)/lane/place/inputs.sha
 	$(call layout,flow/lane/place.tcl,$(@D)/place.log)
 
 $(BUILD)/lane/cts/inputs.sha: $(BUILD)/lane/place/lane.odb FORCE
-	$(call stamp,flow/lane/cts.tcl tools/layout_hooks.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(SIGNOFF_SDC) $(BUILD)/lane/place/lane.odb)
+	$(call stamp,flow/lane/cts.tcl tools/layout_hooks.tcl $(LIB_TCL) $(TECH) $(LANE_SDC) $(SIGNOFF_SDC) $(BUILD)/lane/place/lane.odb)
 
 $(BUILD)/lane/cts/lane.odb: $(BUILD)/lane/cts/inputs.sha
 	$(call layout,flow/lane/cts.tcl,$(@D)/cts.log)
@@ -107,7 +115,7 @@ $(BUILD)/lane/cts/lane.odb: $(BUILD)/lane/cts/inputs.sha
 # Global and detailed routing run as one step, which stops at global
 # routing unless that is clean. Its database is kept in grt/.
 $(BUILD)/lane/route/inputs.sha: $(BUILD)/lane/cts/lane.odb FORCE
-	$(call stamp,flow/lane/route.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(SIGNOFF_SDC) $(BUILD)/lane/cts/lane.odb)
+	$(call stamp,flow/lane/route.tcl $(LIB_TCL) $(TECH) $(LANE_SDC) $(SIGNOFF_SDC) $(BUILD)/lane/cts/lane.odb)
 
 $(BUILD)/lane/route/lane.odb: $(BUILD)/lane/route/inputs.sha
 	$(call layout,flow/lane/route.tcl,$(@D)/route.log)
@@ -115,13 +123,13 @@ $(BUILD)/lane/route/lane.odb: $(BUILD)/lane/route/inputs.sha
 # The ECO repairs what extraction of the routed database still shows and
 # routes its changes. Its database is the one that is filled.
 $(BUILD)/lane/eco/inputs.sha: $(BUILD)/lane/route/lane.odb FORCE
-	$(call stamp,flow/lane/eco.tcl tools/eco_hooks.tcl $(LIB_TCL) flow/lib/eco.tcl $(TECH) constraints/lane_func.sdc $(BUILD)/lane/route/lane.odb $(BUILD)/lane/route/lane.spef)
+	$(call stamp,flow/lane/eco.tcl tools/eco_hooks.tcl $(LIB_TCL) flow/lib/eco.tcl $(TECH) $(LANE_SDC) $(BUILD)/lane/route/lane.odb $(BUILD)/lane/route/lane.spef)
 
 $(BUILD)/lane/eco/lane.odb: $(BUILD)/lane/eco/inputs.sha
 	$(call layout,flow/lane/eco.tcl,$(@D)/eco.log)
 
 $(BUILD)/lane/final/inputs.sha: $(BUILD)/lane/eco/lane.odb FORCE
-	$(call stamp,flow/lane/finish.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(SIGNOFF_SDC) $(BUILD)/lane/eco/lane.odb)
+	$(call stamp,flow/lane/finish.tcl $(LIB_TCL) $(TECH) $(LANE_SDC) $(SIGNOFF_SDC) $(BUILD)/lane/eco/lane.odb)
 
 $(BUILD)/lane/final/lane.odb: $(BUILD)/lane/final/inputs.sha
 	$(call layout,flow/lane/finish.tcl,$(@D)/finish.log)
@@ -142,10 +150,10 @@ $(BUILD)/lane/final/lane.gds: $(BUILD)/lane/final/lane.odb
 # The timing views come from the routed lane and leave out the driving
 # cell, which would else count into every arc of the model.
 $(BUILD)/lane/views/inputs.sha: $(BUILD)/lane/final/lane.odb FORCE
-	$(call stamp,flow/lane/views.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(SIGNOFF_SDC) $(BUILD)/lane/final/lane.odb $(BUILD)/lane/final/lane.spef)
+	$(call stamp,flow/lane/views.tcl $(LIB_TCL) $(TECH) $(LANE_SDC) $(SIGNOFF_SDC) $(BUILD)/lane/final/lane.odb $(BUILD)/lane/final/lane.spef)
 
 $(BUILD)/lane/views/lane_SS.lib: $(BUILD)/lane/views/inputs.sha
-	grep -v set_driving_cell constraints/lane_func.sdc > $(@D)/lane_views.sdc
+	grep -v set_driving_cell $(LANE_SDC) > $(@D)/lane_views.sdc
 	for corner in SS TT FF; do \
 	    CORNER=$$corner $(call layout,flow/lane/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done
@@ -155,13 +163,13 @@ $(BUILD)/lane/views/lane_SS.lib: $(BUILD)/lane/views/inputs.sha
 # --------------------------------------------------------------------------
 
 $(BUILD)/fitzroy/floorplan/inputs.sha: $(BUILD)/fitzroy/synth/fitzroy.v $(LANE_VIEWS) FORCE
-	$(call stamp,flow/fitzroy/floorplan.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/synth/fitzroy.v $(LANE_VIEWS) $(BUILD)/lane/views/lane.lef)
+	$(call stamp,flow/fitzroy/floorplan.tcl $(LIB_TCL) $(TECH) $(FITZROY_SDC) $(BUILD)/fitzroy/synth/fitzroy.v $(LANE_VIEWS) $(BUILD)/lane/views/lane.lef)
 
 $(BUILD)/fitzroy/floorplan/fitzroy.odb: $(BUILD)/fitzroy/floorplan/inputs.sha
 	$(call layout,flow/fitzroy/floorplan.tcl,$(@D)/floorplan.log)
 
 $(BUILD)/fitzroy/pdn/inputs.sha: $(BUILD)/fitzroy/floorplan/fitzroy.odb $(LANE_VIEWS) FORCE
-	$(call stamp,flow/fitzroy/pdn.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/floorplan/fitzroy.odb $(LANE_VIEWS) $(BUILD)/lane/views/lane.lef)
+	$(call stamp,flow/fitzroy/pdn.tcl $(LIB_TCL) $(TECH) $(FITZROY_SDC) $(BUILD)/fitzroy/floorplan/fitzroy.odb $(LANE_VIEWS) $(BUILD)/lane/views/lane.lef)
 
 # The sign-off run reads the bumps' feed points from the committed list,
 # which must equal the one that the grid gives.
@@ -173,13 +181,13 @@ $(BUILD)/fitzroy/pdn/fitzroy.odb: $(BUILD)/fitzroy/pdn/inputs.sha
 # The top's stages read the lane's timing view and abstract, so each one
 # is redone when they change, even where its own database is not.
 $(BUILD)/fitzroy/place/inputs.sha: $(BUILD)/fitzroy/pdn/fitzroy.odb $(LANE_VIEWS) FORCE
-	$(call stamp,flow/fitzroy/place.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/pdn/fitzroy.odb $(LANE_VIEWS) $(BUILD)/lane/views/lane.lef)
+	$(call stamp,flow/fitzroy/place.tcl $(LIB_TCL) $(TECH) $(FITZROY_SDC) $(BUILD)/fitzroy/pdn/fitzroy.odb $(LANE_VIEWS) $(BUILD)/lane/views/lane.lef)
 
 $(BUILD)/fitzroy/place/fitzroy.odb: $(BUILD)/fitzroy/place/inputs.sha
 	$(call layout,flow/fitzroy/place.tcl,$(@D)/place.log)
 
 $(BUILD)/fitzroy/cts/inputs.sha: $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_VIEWS) FORCE
-	$(call stamp,flow/fitzroy/cts.tcl tools/layout_hooks.tcl tools/top_hooks.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(SIGNOFF_SDC) $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_LIBS))
+	$(call stamp,flow/fitzroy/cts.tcl tools/layout_hooks.tcl tools/top_hooks.tcl $(LIB_TCL) $(TECH) $(FITZROY_SDC) $(SIGNOFF_SDC) $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_LIBS))
 
 $(BUILD)/fitzroy/cts/fitzroy.odb: $(BUILD)/fitzroy/cts/inputs.sha
 	$(call layout,flow/fitzroy/cts.tcl,$(@D)/cts.log)
@@ -187,7 +195,7 @@ $(BUILD)/fitzroy/cts/fitzroy.odb: $(BUILD)/fitzroy/cts/inputs.sha
 # As at the lane, global and detailed routing are one step that stops at
 # global routing unless that is clean, with its database in grt/.
 $(BUILD)/fitzroy/route/inputs.sha: $(BUILD)/fitzroy/cts/fitzroy.odb FORCE
-	$(call stamp,flow/fitzroy/route.tcl tools/top_hooks.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(SIGNOFF_SDC) $(BUILD)/fitzroy/cts/fitzroy.odb $(LANE_LIBS))
+	$(call stamp,flow/fitzroy/route.tcl tools/top_hooks.tcl $(LIB_TCL) $(TECH) $(FITZROY_SDC) $(SIGNOFF_SDC) $(BUILD)/fitzroy/cts/fitzroy.odb $(LANE_LIBS))
 
 $(BUILD)/fitzroy/route/fitzroy.odb: $(BUILD)/fitzroy/route/inputs.sha
 	$(call layout,flow/fitzroy/route.tcl,$(@D)/route.log)
@@ -195,13 +203,13 @@ $(BUILD)/fitzroy/route/fitzroy.odb: $(BUILD)/fitzroy/route/inputs.sha
 # The ECO repairs what extraction of the routed database still shows and
 # routes its changes. Its database is the one that is filled.
 $(BUILD)/fitzroy/eco/inputs.sha: $(BUILD)/fitzroy/route/fitzroy.odb FORCE
-	$(call stamp,flow/fitzroy/eco.tcl tools/eco_hooks.tcl tools/top_hooks.tcl $(LIB_TCL) flow/lib/eco.tcl $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/route/fitzroy.odb $(BUILD)/fitzroy/route/fitzroy.spef $(LANE_LIBS))
+	$(call stamp,flow/fitzroy/eco.tcl tools/eco_hooks.tcl tools/top_hooks.tcl $(LIB_TCL) flow/lib/eco.tcl $(TECH) $(FITZROY_SDC) $(BUILD)/fitzroy/route/fitzroy.odb $(BUILD)/fitzroy/route/fitzroy.spef $(LANE_LIBS))
 
 $(BUILD)/fitzroy/eco/fitzroy.odb: $(BUILD)/fitzroy/eco/inputs.sha
 	$(call layout,flow/fitzroy/eco.tcl,$(@D)/eco.log)
 
 $(BUILD)/fitzroy/final/inputs.sha: $(BUILD)/fitzroy/eco/fitzroy.odb FORCE
-	$(call stamp,flow/fitzroy/finish.tcl tools/top_hooks.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(SIGNOFF_SDC) $(BUILD)/fitzroy/eco/fitzroy.odb $(LANE_LIBS))
+	$(call stamp,flow/fitzroy/finish.tcl tools/top_hooks.tcl $(LIB_TCL) $(TECH) $(FITZROY_SDC) $(SIGNOFF_SDC) $(BUILD)/fitzroy/eco/fitzroy.odb $(LANE_LIBS))
 
 $(BUILD)/fitzroy/final/fitzroy.odb: $(BUILD)/fitzroy/final/inputs.sha
 	$(call layout,flow/fitzroy/finish.tcl,$(@D)/finish.log)
@@ -249,10 +257,10 @@ $(BUILD)/fitzroy/place/fitzroy.png: $(BUILD)/fitzroy/place/picture.sha
 # --------------------------------------------------------------------------
 
 $(BUILD)/lane/place/checks.sha: $(BUILD)/lane/place/lane.odb FORCE
-	$(call stamp,flow/checks/check.tcl $(LIB_TCL) $(TECH) constraints/lane_func.sdc $(BUILD)/lane/place/lane.odb)
+	$(call stamp,flow/checks/check.tcl $(LIB_TCL) $(TECH) $(LANE_SDC) $(BUILD)/lane/place/lane.odb)
 
 $(BUILD)/fitzroy/place/checks.sha: $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_VIEWS) FORCE
-	$(call stamp,flow/checks/check.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_VIEWS))
+	$(call stamp,flow/checks/check.tcl $(LIB_TCL) $(TECH) $(FITZROY_SDC) $(BUILD)/fitzroy/place/fitzroy.odb $(LANE_VIEWS))
 
 # The report stays when a check fails. The pass mark is made only when all
 # of them pass.
@@ -269,10 +277,10 @@ $(BUILD)/fitzroy/place/checks.pass: $(BUILD)/fitzroy/place/checks.sha
 # The top's views for chip integration are made the same way, each lane
 # timed by its view of the same corner.
 $(BUILD)/fitzroy/views/inputs.sha: $(BUILD)/fitzroy/final/fitzroy.odb $(LANE_VIEWS) FORCE
-	$(call stamp,flow/fitzroy/views.tcl $(LIB_TCL) $(TECH) constraints/fitzroy_func.sdc $(SIGNOFF_SDC) $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/fitzroy/final/fitzroy.spef $(BUILD)/lane/views/lane_SS.lib)
+	$(call stamp,flow/fitzroy/views.tcl $(LIB_TCL) $(TECH) $(FITZROY_SDC) $(SIGNOFF_SDC) $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/fitzroy/final/fitzroy.spef $(BUILD)/lane/views/lane_SS.lib)
 
 $(BUILD)/fitzroy/views/fitzroy_SS.lib: $(BUILD)/fitzroy/views/inputs.sha
-	grep -v set_driving_cell constraints/fitzroy_func.sdc > $(@D)/fitzroy_views.sdc
+	grep -v set_driving_cell $(FITZROY_SDC) > $(@D)/fitzroy_views.sdc
 	for corner in SS TT FF; do \
 	    CORNER=$$corner $(call layout,flow/fitzroy/views.tcl,$(@D)/views_$$corner.log) || exit 1; \
 	done

@@ -1,5 +1,5 @@
 # ==========================================================================
-# fitzroy.common.toml : sign-off settings shared by both top releases
+# fitzroy.common.toml : sign-off settings shared by every top release
 # ==========================================================================
 
 patience = 3
@@ -10,9 +10,10 @@ related_clocks = [["clk_core", "clk_cfg"]]
 # Modes
 # --------------------------------------------------------------------------
 
+# Each configuration names its grade's constraints and lane in [vars].
 [[mode]]
 name = "func"
-sdc  = ["constraints/fitzroy_func.sdc"]
+sdc  = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
@@ -108,9 +109,9 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "lane"
-lef  = "build/lane/views/lane.lef"
-gds  = "build/lane/final/lane.gds"
-lib  = { slow = "build/lane/views/lane_SS.lib", typical = "build/lane/views/lane_TT.lib", fast = "build/lane/views/lane_FF.lib" }
+lef  = "$lane/views/lane.lef"
+gds  = "$lane/final/lane.gds"
+lib  = { slow = "$lane/views/lane_SS.lib", typical = "$lane/views/lane_TT.lib", fast = "$lane/views/lane_FF.lib" }
 
 # --------------------------------------------------------------------------
 # Power

@@ -5,6 +5,10 @@
 include = ["signoff/fitzroy.limits.toml", "signoff/fitzroy.bumps.toml", "signoff/fitzroy.common.toml"]
 design  = "build/config_lock/design.json"
 
+[vars]
+func_sdc = "constraints/fitzroy_func.sdc"
+lane     = "build/lane"
+
 # The netlist to prove against is the patched RTL synthesized anew, and the
 # layout is the released top's final database after the ECO stage.
 [files]

@@ -15,7 +15,7 @@ PRIMITIVE = re.compile(r"^\s*primitive\b.*?^\s*endprimitive\b[^\n]*\n", re.S | r
 OUTPUT = re.compile(r"\boutput\b\s*(?:wire\b|reg\b|logic\b)?\s*(?:\[[^\]]*\])?\s*"
                     r"([A-Za-z_]\w*(?:\s*,\s*(?!input\b|output\b|inout\b)[A-Za-z_]\w*)*)")
 
-LVT = "_ASAP7_75t_L"
+LOW_VT = ("_ASAP7_75t_L", "_ASAP7_75t_SL")
 RVT = "_ASAP7_75t_R"
 
 
@@ -309,17 +309,19 @@ def trace_level(module, outputs, blocks):
 # Low-Vt cell models
 # --------------------------------------------------------------------------
 
-# The kit's Verilog covers the regular-Vt cells only. Every low-Vt cell of
-# the netlists has the same function as its regular-Vt twin, so its model is
-# the twin's text under the low-Vt name.
+# The kit's Verilog covers the regular-Vt cells only. Every low-Vt and
+# super-low-Vt cell of the netlists has the same function as its regular-Vt
+# twin, so its model is the twin's text under its own name.
 def lvt_models(modules, outputs, texts):
     used = set()
     for module in modules:
         used.update(cell for cell, _, _ in module.instances)
-    missing = sorted(cell for cell in used if cell.endswith(LVT) and cell not in outputs)
     result = []
-    for cell in missing:
-        twin = cell[: -len(LVT)] + RVT
+    for cell in sorted(used):
+        suffix = next((suffix for suffix in LOW_VT if cell.endswith(suffix)), None)
+        if suffix is None or cell in outputs:
+            continue
+        twin = cell[: -len(suffix)] + RVT
         if twin not in texts:
             raise Failure(f"no simulation model for cell {cell}, nor for {twin}")
         result.append((cell, twin))

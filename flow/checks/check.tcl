@@ -79,7 +79,7 @@ set applied_layers [list \
 # that matches nothing shows in either.
 set unmatched {}
 foreach mode {shift func} {
-    with_output_to_variable messages { read_sdc constraints/${level}_$mode.sdc }
+    with_output_to_variable messages { read_sdc [constraints_file $level $mode] }
     foreach line [split $messages \n] {
         if {[regexp {not found} $line]} {
             lappend unmatched "$mode: $line"

@@ -24,7 +24,7 @@ FLAT_BUILD     ?= $(BUILD)
 # FLAT_BUILD/flat.
 flat-timing: $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/lane/final/lane.odb $(TECH) \
              $(FLAT_TOP_V) $(FLAT_LANE_V) $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) \
-             constraints/fitzroy_func.sdc constraints/fitzroy_shift.sdc flow/checks/flat_timing.tcl
+             $(FITZROY_SDC) constraints/fitzroy_shift.sdc flow/checks/flat_timing.tcl
 	@rm -rf $(FLAT_BUILD)/flat && mkdir -p $(FLAT_BUILD)/flat
 	@failed=; \
 	for run in $(FLAT_RUNS); do \
@@ -74,12 +74,12 @@ endef
 # Global routing is saved in grt/ by the route step.
 correlation-lane: $(BUILD)/lane/route/lane.odb $(BUILD)/lane/final/lane.odb $(TECH) \
                   $(BUILD)/lane/grt/lane.odb $(BUILD)/lane/final/lane.spef \
-                  constraints/lane_func.sdc flow/checks/correlation.tcl flow/checks/correlation.py
+                  $(LANE_SDC) flow/checks/correlation.tcl flow/checks/correlation.py
 	$(call correlate,lane)
 
 correlation-fitzroy: $(BUILD)/fitzroy/route/fitzroy.odb $(BUILD)/fitzroy/final/fitzroy.odb $(TECH) $(LANE_VIEWS) \
                      $(BUILD)/fitzroy/grt/fitzroy.odb $(BUILD)/fitzroy/final/fitzroy.spef \
-                     constraints/fitzroy_func.sdc flow/checks/correlation.tcl flow/checks/correlation.py
+                     $(FITZROY_SDC) flow/checks/correlation.tcl flow/checks/correlation.py
 	$(call correlate,fitzroy)
 
 # --------------------------------------------------------------------------
@@ -89,9 +89,10 @@ correlation-fitzroy: $(BUILD)/fitzroy/route/fitzroy.odb $(BUILD)/fitzroy/final/f
 # Run by hand after a layout change, and its output committed. It reads the
 # global routes and extraction of both levels as they stand and never starts
 # the layout. Since the technology set-up reads the output, a new fit redoes
-# every stage.
+# every stage. A grade's fit stays in its build folder, for comparison with
+# the released values.
 FIT_RC_LEVELS := lane fitzroy
-FIT_RC_OUTPUT ?= flow/tech/layer_rc.tcl
+FIT_RC_OUTPUT ?= $(if $(GRADE),$(BUILD)/rcfit/layer_rc.tcl,flow/tech/layer_rc.tcl)
 
 fit-rc: $(BUILD)/tech/tech.tcl
 	@mkdir -p $(BUILD)/rcfit

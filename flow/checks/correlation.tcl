@@ -13,7 +13,7 @@ set block_libs {}
 if {$level eq "fitzroy"} {
     set block_libs $build/lane/views/lane_SS.lib
 }
-set inputs [concat $build/$level/$stage/$level.odb $block_libs constraints/${level}_func.sdc]
+set inputs [concat $build/$level/$stage/$level.odb $block_libs [constraints_file $level func]]
 if {$parasitics eq "extracted"} {
     lappend inputs $build/$level/final/$level.spef
 }
@@ -30,7 +30,7 @@ foreach file $inputs {
 read_db $build/$level/$stage/$level.odb
 read_libs SS $block_libs
 set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
+read_sdc [constraints_file $level func]
 set_propagated_clock [all_clocks]
 set_wires $level
 

@@ -15,7 +15,7 @@ set top_netlist  $::env(FLAT_TOP_V)
 set lane_netlist $::env(FLAT_LANE_V)
 set top_spef     $::env(FLAT_TOP_SPEF)
 set lane_spef    $::env(FLAT_LANE_SPEF)
-set constraints  constraints/fitzroy_$mode.sdc
+set constraints  [constraints_file fitzroy $mode]
 foreach file [list $top_netlist $lane_netlist $top_spef $lane_spef $constraints] {
     if {![file exists $file]} {
         error "missing input $file"

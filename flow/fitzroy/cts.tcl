@@ -18,7 +18,7 @@ foreach {corner library} {slow SS fast FF} {
         read_liberty -corner $corner $lib
     }
 }
-read_sdc constraints/fitzroy_func.sdc
+read_sdc [constraints_file fitzroy func]
 set_wires fitzroy
 skip_crosstalk_repair
 
@@ -221,7 +221,7 @@ proc register_leaves {net} {
 # is found by walking up the tree from the leaf, never past a clock gate.
 set sram_lead 70
 set ::clock_tree_built 1
-read_sdc constraints/fitzroy_func.sdc
+read_sdc [constraints_file fitzroy func]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -306,7 +306,7 @@ foreach entry $sram_pins {
 # port until its mean register arrival at SS is within 10 ps of clk_core's,
 # which spares the hold buffers of every path from clk_cfg.
 set ::clock_tree_built 1
-read_sdc constraints/fitzroy_func.sdc
+read_sdc [constraints_file fitzroy func]
 estimate_parasitics -placement
 set core_arrival [mean_clock_arrival clk_core slow]
 set delay_buffers 0
@@ -328,7 +328,7 @@ puts [format "clk_cfg delayed by %d buffers: mean arrival %.1f ps, clk_core %.1f
 
 # The port delays count from the mean arrival at the registers, which only
 # the built tree gives, so the constraints are read again.
-read_sdc constraints/fitzroy_func.sdc
+read_sdc [constraints_file fitzroy func]
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------

@@ -20,7 +20,7 @@ foreach {corner library} {slow SS fast FF} {
     }
 }
 set ::clock_tree_built 1
-read_sdc constraints/fitzroy_func.sdc
+read_sdc [constraints_file fitzroy func]
 set_propagated_clock [all_clocks]
 set_wires fitzroy
 read_spef $build/fitzroy/route/fitzroy.spef

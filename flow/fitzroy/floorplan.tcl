@@ -12,7 +12,7 @@ read_lefs $lane_lef
 read_libs SS $lane_lib
 read_verilog $build/fitzroy/synth/fitzroy.v
 link_design fitzroy
-read_sdc constraints/fitzroy_func.sdc
+read_sdc [constraints_file fitzroy func]
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

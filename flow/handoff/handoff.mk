@@ -7,7 +7,7 @@ HANDOFF_NETLISTS  := scan noscan power
 HANDOFF_RUNS      := func_SS func_FF shift_SS shift_FF
 HANDOFF_TOLERANCE ?= 1.0
 
-.PHONY: handoff-1.0 handoff-views
+.PHONY: handoff-1.0 handoff-grade handoff-views
 
 # --------------------------------------------------------------------------
 # Constraints of both modes and the netlist with supplies
@@ -24,13 +24,13 @@ write_handoff = for mode in func shift; do \
 WRITE_INPUTS := flow/handoff/write.tcl flow/lib/views.tcl $(LIB_TCL) $(TECH) $(SIGNOFF_SDC)
 
 $(BUILD)/lane/handoff/inputs.sha: $(BUILD)/lane/final/lane.odb FORCE
-	$(call stamp,$(WRITE_INPUTS) constraints/lane_func.sdc constraints/lane_shift.sdc $(BUILD)/lane/final/lane.odb $(BUILD)/lane/final/lane.spef)
+	$(call stamp,$(WRITE_INPUTS) $(LANE_SDC) constraints/lane_shift.sdc $(BUILD)/lane/final/lane.odb $(BUILD)/lane/final/lane.spef)
 
 $(BUILD)/lane/handoff/lane_func.sdc: $(BUILD)/lane/handoff/inputs.sha
 	$(call write_handoff,lane)
 
 $(BUILD)/fitzroy/handoff/inputs.sha: $(BUILD)/fitzroy/final/fitzroy.odb $(LANE_LIBS) FORCE
-	$(call stamp,$(WRITE_INPUTS) constraints/fitzroy_func.sdc constraints/fitzroy_shift.sdc $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/fitzroy/final/fitzroy.spef $(LANE_LIBS))
+	$(call stamp,$(WRITE_INPUTS) $(FITZROY_SDC) constraints/fitzroy_shift.sdc $(BUILD)/fitzroy/final/fitzroy.odb $(BUILD)/fitzroy/final/fitzroy.spef $(LANE_LIBS))
 
 $(BUILD)/fitzroy/handoff/fitzroy_func.sdc: $(BUILD)/fitzroy/handoff/inputs.sha
 	$(call write_handoff,fitzroy)
@@ -107,5 +107,6 @@ define read_back
 	echo "$@: PASS"
 endef
 
-handoff-1.0: handoff-views
+# A grade's make builds its views under the second name.
+handoff-1.0 handoff-grade: handoff-views
 	$(call read_back,$(BUILD))

@@ -35,7 +35,7 @@ foreach {corner library} {slow SS fast FF} {
 # them, the choice moves, and with it the top's setup slack at SS by up to
 # 16 ps.
 set ::clock_tree_built 1
-read_sdc constraints/${level}_$mode.sdc
+read_sdc [constraints_file $level $mode]
 set_propagated_clock [all_clocks]
 set_wires $level
 

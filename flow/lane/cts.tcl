@@ -17,7 +17,7 @@ foreach {corner library} {slow SS fast FF} {
         read_liberty -corner $corner $lib
     }
 }
-read_sdc constraints/lane_func.sdc
+read_sdc [constraints_file lane func]
 set_wires lane
 
 set block [ord::get_db_block]
@@ -165,7 +165,7 @@ foreach macro $macro_insts {
 # The port delays count from the mean arrival at the registers, which only
 # the built tree gives, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc constraints/lane_func.sdc
+read_sdc [constraints_file lane func]
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------

@@ -19,7 +19,7 @@ foreach {corner library} {slow SS fast FF} {
     }
 }
 set ::clock_tree_built 1
-read_sdc constraints/lane_func.sdc
+read_sdc [constraints_file lane func]
 set_propagated_clock [all_clocks]
 set_wires lane
 read_spef $build/lane/route/lane.spef

@@ -9,7 +9,7 @@ read_lefs
 read_libs SS
 read_verilog $build/lane/synth/lane.v
 link_design lane
-read_sdc constraints/lane_func.sdc
+read_sdc [constraints_file lane func]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -7,6 +7,28 @@ source $build/tech/tech.tcl
 set_thread_count 8
 
 # --------------------------------------------------------------------------
+# Clock grade
+# --------------------------------------------------------------------------
+
+# A grade's technology set-up names its grade. Its function-mode constraints
+# stand beside the 800 MHz ones, and shift mode is the same at every grade.
+proc constraints_file {level mode} {
+    global tech
+    if {$mode eq "func" && [info exists tech(grade)]} {
+        return constraints/${level}_$tech(grade)_func.sdc
+    }
+    return constraints/${level}_$mode.sdc
+}
+
+# A grade's settings of a level override the technology set-up's.
+proc grade_settings {level} {
+    global tech
+    if {[info exists tech(grade)]} {
+        uplevel #0 [list source flow/grade_$tech(grade)/$level.tcl]
+    }
+}
+
+# --------------------------------------------------------------------------
 # Views
 # --------------------------------------------------------------------------
 
@@ -32,6 +54,7 @@ proc read_libs {corner {block_libs {}}} {
 
 proc set_wires {level} {
     global tech
+    grade_settings $level
     foreach {layer values} $tech(layer_rc) {
         lassign $values resistance capacitance
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
@@ -77,7 +100,7 @@ proc open_stage {level stage {block_libs {}}} {
     global build
     read_db $build/$level/$stage/$level.odb
     read_libs SS $block_libs
-    read_sdc constraints/${level}_func.sdc
+    read_sdc [constraints_file $level func]
     set_wires $level
 }
 

@@ -11,7 +11,7 @@ set block_libs {}
 if {$level eq "fitzroy"} {
     set block_libs $build/lane/views/lane_SS.lib
 }
-foreach file [concat $build/$level/grt/$level.odb $block_libs constraints/${level}_func.sdc] {
+foreach file [concat $build/$level/grt/$level.odb $block_libs [constraints_file $level func]] {
     if {![file exists $file]} {
         error "missing input $file"
     }
@@ -24,7 +24,7 @@ foreach file [concat $build/$level/grt/$level.odb $block_libs constraints/${leve
 read_db $build/$level/grt/$level.odb
 read_libs SS $block_libs
 set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
+read_sdc [constraints_file $level func]
 set_propagated_clock [all_clocks]
 set_wires $level
 

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 set output   [lindex $argv 0]
+set grade    [lindex $argv 1]
 set platform $env(FLOW_HOME)/platforms/asap7
 set libdir   $platform/lib/NLDM
 
@@ -10,8 +11,16 @@ set libdir   $platform/lib/NLDM
 # Threshold flavours and corners
 # --------------------------------------------------------------------------
 
-# LVT and RVT only, so the SLVT share of cells is zero at both levels.
+# LVT and RVT only at 800 MHz, so the SLVT share of cells is zero at both
+# levels. The 900 MHz grade admits SLVT for data paths, and its clock nets
+# keep the cells of the 800 MHz lists.
 set flavours {L R}
+set clock_flavours {L R}
+if {$grade eq "900"} {
+    lappend flavours SL
+} elseif {$grade ne ""} {
+    error "no clock grade $grade"
+}
 set corners  {SS TT FF}
 set families {INVBUF SIMPLE AO OA SEQ}
 
@@ -120,20 +129,25 @@ set clock_gates {}
 
 foreach cell $all {
     set drive [drive_of $cell]
+    set clock_flavour [expr {[regsub {.*_} $cell {}] in $clock_flavours}]
     switch -glob -- $cell {
         HB* {
             lappend delays $cell
         }
         CKINVDC* {
             lappend clock_only $cell
-            lappend clock_inverters $cell
+            if {$clock_flavour} {
+                lappend clock_inverters $cell
+            }
         }
         ICG* {
             lappend clock_only $cell
-            lappend clock_gates $cell
+            if {$clock_flavour} {
+                lappend clock_gates $cell
+            }
         }
         BUF* {
-            if {$drive >= 4} {
+            if {$drive >= 4 && $clock_flavour} {
                 lappend clock_buffers $cell
             }
         }
@@ -301,6 +315,10 @@ setting hold_margin,eco 2
 # --------------------------------------------------------------------------
 # Output
 # --------------------------------------------------------------------------
+
+if {$grade ne ""} {
+    setting grade $grade
+}
 
 file mkdir [file dirname $output]
 set channel [open $output.tmp w]

@@ -39,6 +39,7 @@ LANE_LIBS   := $(BUILD)/lane/views/lane_SS.lib $(BUILD)/lane/views/lane_FF.lib
 include flow/checks/checks.mk
 include flow/handoff/handoff.mk
 include eco/config_lock/eco.mk
+include flow/grade_900/grade.mk
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -337,12 +338,14 @@ early: $(BUILD)/lane/place/lane.odb $(BUILD)/fitzroy/place/fitzroy.odb
 # level's constraints: the lane on its placed DEF, the top on its netlist.
 # The top's run reads the lane's views, which come from the routed lane.
 # The bench of release 1.1's ECO runs on its patched copy of the RTL and
-# bench. The three bench runs and the layout run side by side, each on its
-# own cores.
+# bench, and the 900 MHz grade is held to its own limits. The patched copy
+# is made first, and then the three bench runs and both layout runs go side
+# by side, each on its own cores.
 .PHONY: ci ci-bench-lane ci-bench-fitzroy ci-bench-config-lock ci-layout ci-early
 
 ci:
-	$(MAKE) -j 4 ci-bench-lane ci-bench-fitzroy ci-bench-config-lock ci-layout
+	$(MAKE) grade-source
+	$(MAKE) -j 5 ci-bench-lane ci-bench-fitzroy ci-bench-config-lock ci-layout ci-900-checks
 
 ci-bench-lane:
 	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants

@@ -1,0 +1,134 @@
+# ==========================================================================
+# grade.mk : the 900 MHz grade of release 1.1
+# ==========================================================================
+
+# The grade builds release 1.1's function at 1.111 ns in a build folder of
+# its own. A make of its own runs there, with the grade's constraints,
+# technology variant and settings, and with the patched copy of the top's
+# RTL that the ECO of release 1.1 makes. The lane's RTL is not patched.
+GRADE_BUILD := $(BUILD)/grade_900
+GRADE_MAKE   = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=900 FITZROY_RTL="$(ECO_RTL)"
+GRADE_STAGES := synth-lane place-lane route-lane final-lane synth-fitzroy place-fitzroy route-fitzroy final-fitzroy
+
+.PHONY: grade-source $(addsuffix -900,$(GRADE_STAGES))
+
+# --------------------------------------------------------------------------
+# Design files of the grade
+# --------------------------------------------------------------------------
+
+# Both read the patched copy of release 1.1, as the bench of the lane runs
+# inside the top, and carry the grade's clock periods.
+grade-source: eco-source
+	mkdir -p $(GRADE_BUILD)
+	python3 flow/grade_900/design.py --source designs/lane.json --copy $(ECO_SOURCE) \
+	    --sdc constraints/lane_900_func.sdc --period clk_core=1.111 --out $(GRADE_BUILD)/lane.json
+	python3 flow/grade_900/design.py --source $(ECO)/design.json --copy $(ECO_SOURCE) \
+	    --sdc constraints/fitzroy_900_func.sdc --period clk_core=1.111 --period clk_cfg=2.222 \
+	    --out $(GRADE_BUILD)/design.json
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+
+$(addsuffix -900,$(GRADE_STAGES)): grade-source
+	$(GRADE_MAKE) $(patsubst %-900,%,$@)
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+
+# The grade's lock and design checks, its lane through global placement
+# with the floorplan and scan checks, the equivalence proof of that placed
+# lane, and the early sign-off run of both levels: the lane on its placed
+# DEF, the top on its netlist with the views of the grade's routed lane.
+.PHONY: ci-900 ci-900-checks ci-early-900
+
+ci-900: grade-source
+	$(MAKE) --no-print-directory ci-900-checks
+
+ci-900-checks:
+	signoff run signoff/lane_900.toml --only lock,design
+	signoff run signoff/fitzroy_900.toml --only lock,design
+	$(GRADE_MAKE) ci-flow
+	$(GRADE_MAKE) equivalence-lane
+	$(MAKE) --no-print-directory ci-early-900
+
+ci-early-900:
+	$(GRADE_MAKE) $(GRADE_BUILD)/lane/place/lane.odb $(GRADE_BUILD)/lane/views/lane_SS.lib $(GRADE_BUILD)/fitzroy/synth/fitzroy.v
+	signoff run signoff/lane_900.toml --early $(GRADE_BUILD)/lane/place/lane.def
+	signoff run signoff/fitzroy_900.toml --early $(GRADE_BUILD)/fitzroy/synth/fitzroy.v
+
+# --------------------------------------------------------------------------
+# The project's own checks at the grade
+# --------------------------------------------------------------------------
+
+# Floorplan and scan checks of both final databases (the SLVT share
+# included), scan shift through every chain of the final netlists, the
+# four-state reset check, flat timing at 1.111 ns, the stage margins and
+# the parasitic correlation. Every one runs before the verdict.
+GRADE_OWN_CHECKS := floorplan-900 scan-shift-900 xprop-900 flat-timing-900 margins-900 correlation-900
+GRADE_NETLISTS   := LANE_NETLIST=$(GRADE_BUILD)/lane/final/lane.v FITZROY_NETLIST=$(GRADE_BUILD)/fitzroy/final/fitzroy.v
+
+.PHONY: own-checks-900 $(GRADE_OWN_CHECKS)
+
+floorplan-900:
+	@failed=; \
+	for level in lane fitzroy; do \
+	    rm -f $(GRADE_BUILD)/$$level/final/checks.pass; \
+	    if BUILD_DIR=$(GRADE_BUILD) LEVEL=$$level STAGE=final \
+	        $(call layout,flow/checks/check.tcl,$(GRADE_BUILD)/$$level/final/check.log); then \
+	        cp $(GRADE_BUILD)/$$level/final/checks.rpt $(GRADE_BUILD)/$$level/final/checks.pass; \
+	    else \
+	        failed="$$failed $$level"; \
+	    fi; \
+	    cat $(GRADE_BUILD)/$$level/final/checks.rpt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi
+
+scan-shift-900:
+	$(GRADE_MAKE) scan-shift-lane $(GRADE_NETLISTS)
+	$(GRADE_MAKE) scan-shift-fitzroy $(GRADE_NETLISTS)
+
+xprop-900: grade-source
+	$(GRADE_MAKE) xprop
+
+flat-timing-900:
+	$(GRADE_MAKE) flat-timing
+
+margins-900:
+	$(GRADE_MAKE) margins-lane
+	$(GRADE_MAKE) margins-fitzroy
+
+correlation-900:
+	$(GRADE_MAKE) correlation-lane
+	$(GRADE_MAKE) correlation-fitzroy
+
+own-checks-900:
+	@failed=; \
+	for check in $(GRADE_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-900: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks-900: PASS"
+
+# --------------------------------------------------------------------------
+# Sign-off and hand-off of the grade
+# --------------------------------------------------------------------------
+
+.PHONY: signoff-900 handoff-1.2
+
+signoff-900: final-lane-900 final-fitzroy-900
+	@failed=; \
+	signoff run signoff/lane_900.toml -j $(SIGNOFF_JOBS) || failed="$$failed lane_900"; \
+	signoff run signoff/fitzroy_900.toml -j $(SIGNOFF_JOBS) || failed="$$failed fitzroy_900"; \
+	$(MAKE) --no-print-directory own-checks-900 || failed="$$failed own-checks-900"; \
+	if [ -n "$$failed" ]; then echo "signoff-900: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-900: PASS"
+
+# The grade drops into the chip's floorplan in place of release 1.1, so the
+# top's abstract must equal 1.1's.
+handoff-1.2: grade-source eco-views
+	$(GRADE_MAKE) handoff-grade
+	cmp $(GRADE_BUILD)/handoff/fitzroy/fitzroy.lef $(ECO)/handoff/fitzroy/fitzroy.lef || \
+	    { echo "$@: FAIL: the top's LEF differs from release 1.1's"; exit 1; }
+	@echo "$@: the top's LEF equals release 1.1's"

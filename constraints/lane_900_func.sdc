@@ -47,13 +47,14 @@ set_load 10 [all_outputs]
 
 # Every lane port is registered on both sides, so each path between a lane
 # and the top is one register-to-register path of 1,111 ps less 40 ps of
-# uncertainty. The lane keeps the 460 ps that it has at 800 MHz for its port
-# buffer and its own register's setup or clock to output, and the top takes
-# the other 611 ps. The top needs about 170 ps of it: the clock to output of
-# its register (about 60 ps at SS), the wire through the 12 um channel or
-# across the 32 um west spine to its pipeline register (80 ps) and the skew
-# between the top's tree and the lane's (up to 30 ps).
-set outside 611
+# uncertainty. At 800 MHz the lane used at most 337 ps of it and the top at
+# most 651 ps, 770 ps on rd_rdata (the read return from the far banks) and
+# 757 ps on the scan ports. These add up to more than 1,071 ps, so each
+# group gets its own split, which leaves half of the group's spare on
+# either side.
+set outside      690
+set read_return  810
+set scan_outside 780
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
@@ -71,8 +72,10 @@ set_output_delay {*}$core -max $outside [get_ports {in_ready in_space out_data* 
 set_output_delay {*}$core -min 0        [get_ports {in_ready in_space out_data* out_bytes* out_last out_valid}]
 
 # Crossbar
-set_input_delay  {*}$core -max $outside [get_ports {bank_phase* grant_* rd_rvalid rd_rrow* rd_rdata*}]
-set_input_delay  {*}$core -min 0        [get_ports {bank_phase* grant_* rd_rvalid rd_rrow* rd_rdata*}]
+set_input_delay  {*}$core -max $outside [get_ports {bank_phase* grant_* rd_rvalid rd_rrow*}]
+set_input_delay  {*}$core -min 0        [get_ports {bank_phase* grant_* rd_rvalid rd_rrow*}]
+set_input_delay  {*}$core -max $read_return [get_ports rd_rdata*]
+set_input_delay  {*}$core -min 0            [get_ports rd_rdata*]
 set_output_delay {*}$core -max $outside [get_ports {wr_* close_* rd_valid rd_slot*}]
 set_output_delay {*}$core -min 0        [get_ports {wr_* close_* rd_valid rd_slot*}]
 
@@ -83,7 +86,7 @@ set_output_delay {*}$core -max $outside [get_ports {tbl_rvalid tbl_rdata*}]
 set_output_delay {*}$core -min 0        [get_ports {tbl_rvalid tbl_rdata*}]
 
 # Scan chains
-set_input_delay  {*}$core -max $outside [get_ports scan_in*]
-set_input_delay  {*}$core -min 0        [get_ports scan_in*]
-set_output_delay {*}$core -max $outside [get_ports scan_out*]
-set_output_delay {*}$core -min 0        [get_ports scan_out*]
+set_input_delay  {*}$core -max $scan_outside [get_ports scan_in*]
+set_input_delay  {*}$core -min 0             [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_outside [get_ports scan_out*]
+set_output_delay {*}$core -min 0             [get_ports scan_out*]

@@ -648,3 +648,223 @@ with extracted delay on nets over 20 um, with the mean within 5% and 95% of
 nets within 15%, at both levels. Each flow stage has a setup margin written
 with its reason, and the post-CTS WNS less its margin must lie within 30 ps
 of the extracted post-route WNS.
+
+10 900 MHz grade
+================
+
+The 900 MHz grade runs ``clk_core`` at 1.111 ns and ``clk_cfg`` at 2.222 ns
+with the corners, derates, uncertainties and port budgets of 800 MHz. SLVT
+is allowed on up to 32% of the cells of each level, and the static drop
+limits become 1.2% in the lane and 1.8% at the top. The figures below come
+from the routed 800 MHz lane and release 1.1's top, timed again at SS and
+FF with their own parasitics, and from the kit's Liberty. A path that keeps
+its delays loses 139 ps of slack, or 278 ps between ``clk_cfg`` registers.
+
+10.1 Paths at 1.111 ns
+----------------------
+
+The lane's path classes at SS are listed below by their worst paths, in ps.
+Stages count the cells after the launch register, and cells and wires sum
+the data path's delays from the launch register on. Skew is the capture
+clock less the launch clock.
+Hold gives the delay of the hold buffers and their number, and fail counts
+the endpoints whose own worst path falls below 0 ps at 1.111 ns.
+
+=============================  =====  =========  ======  ======  =====  =====  ==========  ====
+Lane class                     Slack  At 1.111   Stages  Cells   Wires  Skew   Hold (ps)   Fail
+=============================  =====  =========  ======  ======  =====  =====  ==========  ====
+decode table address           108.2  -30.8      30      1,021   12.7   -32.6  47.9 (1)    3
+interval counters              108.7  -30.3      33      1,053   2.9    -31.6              3
+lane input ports               122.7  -16.3      7       274     3.5    -35.7  62.0 (2)    2
+requantizer                    135.3  -3.7       21      1,009   2.3    -34.8              2
+decoder byte select            137.2  -1.8       29      1,013   20.7   -26.3              1
+symbolizer                     144.6  5.6        22      1,009   10.2   -32.4
+block writer                   146.1  7.1        31      1,022   3.5    -32.8
+front end                      152.4  13.4       28      997     16.1   -33.1
+packer                         227.1  88.1       12      949     7.0    -33.2
+macro reads                    264.0  125.0      17      886     14.6   -21.0
+=============================  =====  =========  ======  ======  =====  =====  ==========  ====
+
+The top's classes are listed below in the same form. The skew of a path
+from or into a lane is left out, because the lane's own tree lies inside
+its timing view.
+
+=============================  =====  =========  ======  ======  =====  ======  ==========  ====
+Top class                      Slack  At 1.111   Stages  Cells   Wires  Skew    Hold (ps)   Fail
+=============================  =====  =========  ======  ======  =====  ======  ==========  ====
+clk_cfg into clk_core          94.4   -44.6      22      1,032   3.8    -56.0   60.2 (2)    19
+compressed input ports         97.5   -41.5      15      594     2.3    -54.5   229.2 (7)   2
+job control                    113.6  -25.4      29      1,055   4.8    -48.4               7
+coef_out_tready                114.7  -24.3      11      412     13.6   -46.4   66.1 (2)    7
+parser                         139.3  0.3        29      1,024   4.2    -49.4
+crossbar                       194.7  55.7       16      846     51.8   -84.3
+crossbar across the bend       203.7  64.7       15      869     47.3   -57.0
+macro reads                    226.1  87.1       14      942     27.0   -2.0
+into the lanes                 258.1  119.1      11      699     43.2
+from the lanes                 365.7  226.7      10      946     27.5
+clk_core into clk_cfg          379.7  240.7      13      742     18.5   -51.7   71.8 (2)
+AXI4-Lite                      872.1  594.1      6       223     37.1   -46.3   29.3 (1)
+=============================  =====  =========  ======  ======  =====  ======  ==========  ====
+
+Without change, 11 lane endpoints and 35 top endpoints fail. The interval
+counters subtract through a ripple of 20 full adders, all LVT already, and
+the decode table's address passes six full adders into a macro clocked
+33 ps early (section 7.5). The 19 failing paths from ``clk_cfg`` start at
+``IMAGE``, ``RESTART`` and the ``clk_cfg`` reset synchronizer. The crossbar
+path across the bend spans 252 um, and the read return into lane 0 about
+360 um.
+
+10.2 Port paths of the top
+--------------------------
+
+Port delays are fixed, so after the uncertainty the inside of the block
+gets 621 ps on the compressed streams, 471 ps on the coefficient streams
+and 932 ps on AXI4-Lite. The worst input paths are listed below with the
+inside time that each takes today. Lead is how far the capture register is
+clocked ahead of the mean register arrival that the port delays count from.
+
+=================  ======  ========  ==========  ======  ===========
+Port               Inside  Used      Hold (ps)   Lead    At 1.111
+=================  ======  ========  ==========  ======  ===========
+bits_in_tdata      621     662.5     229.2       54.5    -41.5
+bits_in_tdest      621     661.7     142.9       54.5    -40.7
+coef_out_tready    471     495.4     66.1        46.4    -24.4
+cfg_wvalid         932     337.9     29.3        46.3    594.1
+=================  ======  ========  ==========  ======  ===========
+
+Five hold buffers follow the port buffer of ``bits_in_tdata[32]``, 156 ps
+at SS and 63 ps at FF, with 59 ps of hold slack through them at FF. Three
+can go and leave 24 ps of hold, for about 87 ps at SS. The two on
+``coef_out_tready`` give 66 ps and leave 26 ps. Both classes' capture
+registers may also be clocked up to 30 ps later.
+
+10.3 Closing the classes
+------------------------
+
+Synthesis builds adders and comparators by timing. The ripples on the
+failing paths met 1.25 ns, and the grade's netlist is synthesized again from
+the 1.111 ns constraints. Long ripples sit in the interval counters (21
+adder cells), the parser (20), the block writer (17), the requantizer (14)
+and the ``clk_cfg`` paths (11). RVT to LVT comes next (25%, outside the SLVT
+limit), then SLVT (a further 20%) and the port paths' surplus hold buffers.
+
+The grade's technology variant offers SLVT to synthesis and to layout.
+Synthesis prices each threshold's leakage, so it takes SLVT only where a
+path needs it, and every repair after it may change a cell's threshold on a
+failing path. Clock nets keep the 800 MHz cells. The flow is that of
+800 MHz, from the same floorplan, macro places, pins and power grid, with
+the grade's constraints, and each change is judged at placement or global
+route from its paths.
+
+Useful skew is kept to named capture registers and to 30 ps, the lane
+tree's skew bound, and each register keeps +10 ps on its own paths and
+15 ps of hold at FF. On that rule skew alone closes 5 of the lane's 11 and
+15 of the top's 35 failing endpoints. The decode table's clock can move
+about 9 ps, since its ``addr_in[6]`` has 20 ps of hold at FF. The job
+registers cannot change while a pass runs (Fitzroy-JTX interface description,
+section 5.1), which would allow a two-cycle exception once every register that they
+feed has been checked, but the plan does not count on it. Macro access
+(218 ps, derated to 240 ps), macro setup (50 ps) and the SRAM lead do not
+improve. A macro read keeps at most 831 ps for logic and wires.
+
+10.4 Threshold flavours
+-----------------------
+
+The kit's cells are compared below at SS with a slew of 40 ps and a load of
+1.5 fF (the medians on the lane's paths under 150 ps), BUFx4f at 10 fF, a
+clock slew of 50 ps and the Liberty's state-independent leakage at TT.
+
+===============  =====  =====  =====  ==========  ==========  ========================
+Arc              LVT    RVT    SLVT   SLVT/LVT    SLVT/RVT    TT leakage L, R, SL (nW)
+===============  =====  =====  =====  ==========  ==========  ========================
+INVx2            13.3   18.4   10.4   -21.9%      -43.6%      1.01, 0.10, 10.2
+NAND2xp5         24.7   32.2   19.9   -19.6%      -38.3%      0.47, 0.05, 4.69
+NOR2x1           21.3   28.5   16.8   -21.2%      -41.0%      0.81, 0.08, 8.27
+AO22x1           35.0   47.2   28.1   -19.9%      -40.6%      1.05, 0.11, 10.7
+FAx1 CI to CON   34.2   43.0   28.4   -16.7%      -33.8%      2.02, 0.21, 20.4
+BUFx4f           37.3   48.2   30.6   -18.1%      -36.6%      2.68, 0.27, 27.2
+SDFHx1 CLK to Q  69.3   94.9   54.3   -21.7%      -42.8%      2.61, 0.27, 26.4
+SDFHx1 setup     22.4   31.5   19.6
+===============  =====  =====  =====  ==========  ==========  ========================
+
+SLVT leaks ten times LVT at TT and 6.4 times at SS, and LVT ten times RVT.
+The SLVT need of each level is listed below. The estimate swaps cells on
+every path under 150 ps, worst first and RVT to LVT before LVT to SLVT,
+until each path reaches +10 ps at 1.111 ns.
+
+====================================  ===============  ===============
+Item                                  Lane             Top
+====================================  ===============  ===============
+standard cells, no taps or fill       31,755           64,898
+RVT share today                       93%              92%
+cells on paths under 150 ps           851 (2.7%)       799 (1.2%)
+cells on paths under 200 ps           2,531 (8.0%)     2,138 (3.3%)
+estimated swaps, SLVT and LVT         16 and 17        8 and 19
+SLVT budget (own)                     10%              5%
+====================================  ===============  ===============
+
+The top's estimate also removes 25 hold buffers. The budget covers every
+cell that the placement repair, with its 50 ps margin, meets on paths under
+200 ps, and leaves most of the 32% unspent.
+
+10.5 Hold at FF
+---------------
+
+Today 2,200 lane endpoints and 1,237 top endpoints have less than 20 ps of
+hold slack at FF, of them 1,756 and 1,136 scan hops, the worst at 10.5 ps
+and 13.0 ps. At FF, SLVT is 15% faster than LVT and 33% faster than RVT, and
+an SLVT register takes 6 to 16 ps off every scan hop that it launches. With
+all cells under 150 ps as SLVT, 19 lane endpoints lose up to 15 ps and one
+fails, and 11 top endpoints lose up to 16 ps. The estimated swaps touch six
+lane endpoints by 6 ps at most. Hold is repaired after every swap, and scan
+hops take their buffers on the scan input, which no function path uses.
+
+10.6 Leakage and static drop
+----------------------------
+
+Leakage and power at TT are listed below. The level's leakage is the
+timer's with its default activity, the standard cells' comes from the
+Liberty, and the workload's power and drop from the sign-off runs. Dynamic
+power scales by 900/800, and the drop with the power.
+
+=====================================  =============  ================
+Item                                   Lane           Top
+=====================================  =============  ================
+leakage of own cells and macros        0.780 mW       1.301 mW
+standard cells, today                  8.7 uW         17.2 uW
+standard cells at the SLVT budget      55.5 uW        63.7 uW
+workload power, 800 and 900 MHz        22.9, 25.7 mW  151.8, 170.5 mW
+static drop, 800 MHz                   0.88%          1.18%
+static drop, 900 MHz (limit)           0.99% (1.2%)   1.33% (1.8%)
+=====================================  =============  ================
+
+The top's power and drop take the four lanes in. Leakage is under 4% of
+the power, and even 32% SLVT (158 uW and 315 uW) moves either drop by less
+than 0.01%.
+
+10.7 Stage margins
+------------------
+
+The setup and hold margins of each stage (section 8) carry over, because
+each is a change of slack in ps between two stages of this outline and tree
+and none depends on the period. They are measured again after the first
+full run, since SLVT may enlarge the repair gain that the -20 ps clock tree
+margin stands for.
+
+10.8 Lane port budget
+---------------------
+
+A lane port path has 1,071 ps after the uncertainty. Today the lane uses at
+most 337 ps of its 460 ps (``in_valid``, with a fanout of 72) and the top at
+most 651 ps of its 750 ps, except on ``rd_rdata`` (770 ps, while the lane
+uses 215 ps) and the scan ports (757 ps). The worst uses add up to
+1,107 ps, so no single split fits every port. The split below gives each
+group half of its spare on each side.
+
+=============================  =========  ========  ===============  ==========  =========
+Ports                          Lane uses  Top uses  Top/lane split   Lane slack  Top slack
+=============================  =========  ========  ===============  ==========  =========
+function, except rd_rdata      337.3      650.6     690 / 381        43.7        39.4
+rd_rdata                       215.4      770.1     810 / 261        45.6        39.9
+scan_in, scan_out              260.8      757.4     780 / 291        30.2        22.6
+=============================  =========  ========  ===============  ==========  =========

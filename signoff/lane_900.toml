@@ -26,13 +26,26 @@ sdc  = ["constraints/lane_shift.sdc"]
 # Port budgets of the lane
 # --------------------------------------------------------------------------
 
-# Every lane port is registered on both sides, and the top takes 611 ps of
-# each 1,111 ps path (constraints/lane_900_func.sdc gives the derivation).
+# Every lane port is registered on both sides, and each 1,111 ps path is
+# split between the top and the lane by port group (constraints/
+# lane_900_func.sdc gives the derivation): the top takes 690 ps, 810 ps on
+# rd_rdata and 780 ps on the scan ports.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.611]
-output_ns = [0.0, 0.611]
+input_ns  = [0.0, 0.69]
+output_ns = [0.0, 0.69]
+
+[[timing.port]]
+name     = ["rd_rdata*"]
+modes    = ["func"]
+input_ns = [0.0, 0.81]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.78]
+output_ns = [0.0, 0.78]
 
 [[timing.port]]
 name       = ["*"]

@@ -375,8 +375,9 @@ ci-early: $(BUILD)/lane/place/lane.odb $(BUILD)/lane/views/lane_SS.lib $(BUILD)/
 # level, one whole run at a time and the lane first, since the top's run
 # reads the lane's. The project's own checks follow on the final netlists
 # and databases. The ECO of release 1.1 is then built on the top's final
-# database and signed off with its own checks. Every step runs even when
-# an earlier one failed, and the target fails if any did, naming them.
+# database and signed off with its own checks, and then the 900 MHz grade
+# at both levels with its own. Every step runs even when an earlier one
+# failed, and the target fails if any did, naming them.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS   := ci-flow $(BUILD)/fitzroy/place/checks.pass xprop own-checks
 FINAL_NETLISTS := LANE_NETLIST=$(BUILD)/lane/final/lane.v FITZROY_NETLIST=$(BUILD)/fitzroy/final/fitzroy.v
@@ -396,6 +397,7 @@ signoff:
 	else \
 	    failed="$$failed eco-final"; \
 	fi; \
+	$(MAKE) signoff-900 || failed="$$failed signoff-900"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 

@@ -130,3 +130,55 @@ named by their ``+test`` argument.
      - Either reset alone ends the pass and sets ``STATUS.ABORTED``. The
        streams stay idle until software starts a new pass.
      - ``reset_core``, ``reset_cfg``
+
+2 900 MHz grade
+===============
+
+The grade's plan (section 10 of the plan) was reviewed against its budgets
+before it was implemented, in the same way. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - Port budgets given as shares of the period relax them. With the
+       compressed streams at 36% of 1.111 ns, an input delay of 400 ps on
+       ``bits_in_tdata`` passes, and an input path with 660 ps inside the
+       block signs off at +11 ps, yet misses by 39 ps against the 450 ps
+       that the sender outside takes. The coefficient streams would hide
+       67 ps the same way.
+     - serious
+     - Every function-mode port budget of the grade stays in ps: 450, 600
+       and 1,250 ps, as at 800 MHz. The inside of the block gets 621, 471
+       and 932 ps after uncertainty.
+     - The sign-off command's sdc check of ``constraints/fitzroy_900_func.sdc``
+       against the grade's limits, in CI (``ci-early-900``) and in the whole
+       run of ``fitzroy_900``, and the port paths in the grade's timing
+   * - G-2
+     - Refitting the wire values rebuilds the released designs. The refit
+       target fits the 800 MHz layouts and writes the file that the released
+       technology set-up reads, so every 800 MHz stage and the ECO of
+       release 1.1 run again with new values, their final DEFs change, and
+       the released commits no longer describe what the head builds.
+     - serious
+     - A grade's fit goes to its own build folder, from the grade's own
+       layouts, and the released values stay as they are. The 800 MHz
+       technology set-up is written byte for byte as released.
+     - Checksums of the 800 MHz final DEFs before and after the grade's
+       commits (runs/g1_grade_900.rst), and the record checks of
+       ``lane``, ``fitzroy`` and ``fitzroy_config_lock`` in ``make signoff``
+   * - G-3
+     - The grade's constraints are not checked on landing. A grade SDC that
+       gives ``coef_in_*`` 500 ps lands with CI green and is caught only by
+       the release run hours later, and a synthesis setting that breaks
+       equivalence of the grade's placed lane also lands unseen.
+     - serious
+     - CI runs the sign-off command's early check at both grade levels and
+       the equivalence proof of the grade's placed lane.
+     - ``ci-900-checks`` in ``make ci``, on every landing

@@ -159,7 +159,7 @@ eco-own-checks:
 	echo "eco-own-checks: PASS"
 
 # --------------------------------------------------------------------------
-# Hand-off of both releases
+# Hand-off of every release
 # --------------------------------------------------------------------------
 
 .PHONY: handoff
@@ -167,6 +167,7 @@ handoff:
 	@failed=; \
 	$(MAKE) --no-print-directory handoff-1.0 || failed="$$failed handoff-1.0"; \
 	$(MAKE) --no-print-directory eco-handoff || failed="$$failed eco-handoff"; \
+	$(MAKE) --no-print-directory handoff-1.2 || failed="$$failed handoff-1.2"; \
 	if [ -n "$$failed" ]; then echo "handoff: FAIL:$$failed"; exit 1; fi; \
 	echo "handoff: PASS"
 

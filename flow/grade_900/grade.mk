@@ -132,3 +132,14 @@ handoff-1.2: grade-source eco-views
 	cmp $(GRADE_BUILD)/handoff/fitzroy/fitzroy.lef $(ECO)/handoff/fitzroy/fitzroy.lef || \
 	    { echo "$@: FAIL: the top's LEF differs from release 1.1's"; exit 1; }
 	@echo "$@: the top's LEF equals release 1.1's"
+
+# --------------------------------------------------------------------------
+# Pictures for the run record
+# --------------------------------------------------------------------------
+
+.PHONY: pictures-900
+pictures-900:
+	$(GRADE_MAKE) $(GRADE_BUILD)/lane/final/lane.png $(GRADE_BUILD)/fitzroy/final/fitzroy.png
+	mkdir -p runs/images
+	convert $(GRADE_BUILD)/fitzroy/final/fitzroy.png -resize 480x480 runs/images/grade_900_fitzroy_final.png
+	convert $(GRADE_BUILD)/lane/final/lane.png -resize 600x600 runs/images/grade_900_lane_final.png

@@ -46,6 +46,13 @@ set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 set width  [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
 
+# A grade keeps the released outline, which its settings give, since the
+# top's floorplan and the chip's are built round it.
+grade_settings lane
+if {[info exists lane_outline]} {
+    lassign $lane_outline width height
+}
+
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $tech(site)
 source $tech(platform)/openRoad/make_tracks.tcl
 set_wires lane

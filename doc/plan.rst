@@ -851,6 +851,13 @@ and none depends on the period. They are measured again after the first
 full run, since SLVT may enlarge the repair gain that the -20 ps clock tree
 margin stands for.
 
+The first full run (G1) kept every margin but that of the clock tree. The
+lane's worst paths after routing were then its ``rd_rdata`` inputs, which
+gain a hold buffer at global routing and lost 14.8 ps from the tree stage,
+while the top's worst paths gained 16.3 ps from repair as at 800 MHz. The
+grade's clock tree margin is the mean of the two, rounded to 0 ps, which
+leaves each level within 30 ps.
+
 10.8 Lane port budget
 ---------------------
 

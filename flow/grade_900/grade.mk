@@ -85,9 +85,14 @@ floorplan-900:
 	done; \
 	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi
 
+# $(call both_levels,TARGET) runs the grade's make on TARGET-lane and
+# TARGET-fitzroy, the second also when the first fails.
+both_levels = failed=; \
+	for level in lane fitzroy; do $(GRADE_MAKE) $(1)-$$level $(2) || failed="$$failed $(1)-$$level"; done; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi
+
 scan-shift-900:
-	$(GRADE_MAKE) scan-shift-lane $(GRADE_NETLISTS)
-	$(GRADE_MAKE) scan-shift-fitzroy $(GRADE_NETLISTS)
+	@$(call both_levels,scan-shift,$(GRADE_NETLISTS))
 
 xprop-900: grade-source
 	$(GRADE_MAKE) xprop
@@ -96,12 +101,10 @@ flat-timing-900:
 	$(GRADE_MAKE) flat-timing
 
 margins-900:
-	$(GRADE_MAKE) margins-lane
-	$(GRADE_MAKE) margins-fitzroy
+	@$(call both_levels,margins)
 
 correlation-900:
-	$(GRADE_MAKE) correlation-lane
-	$(GRADE_MAKE) correlation-fitzroy
+	@$(call both_levels,correlation)
 
 own-checks-900:
 	@failed=; \

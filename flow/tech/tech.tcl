@@ -282,7 +282,16 @@ setting margin,place 50
 # resizing along the worst paths: the routed slack came out 12 ps (lane,
 # T7) to 34 ps (top, T7) above the post-CTS figure, and 25 and 30 ps in
 # M3. The margin is that gain, so it is negative.
-setting margin,cts -20
+#
+# At the 900 MHz grade the lane's worst paths after routing are its
+# rd_rdata inputs, which gain a hold buffer at global routing and lose
+# 14.8 ps, while the top's worst still gains 16.3 ps from repair (run G1).
+# The grade's margin is their mean, rounded to 0.
+if {$grade eq "900"} {
+    setting margin,cts 0
+} else {
+    setting margin,cts -20
+}
 # After global routing, coupling and the extracted pin access are still
 # unseen. Extraction moved setup by -3.2 and +1.7 ps from the fitted
 # global-route estimate.

@@ -75,7 +75,7 @@ $(TECH): $(BUILD)/tech/inputs.sha
 # --------------------------------------------------------------------------
 
 $(BUILD)/%/synth/inputs.sha: $(TECH) FORCE
-	$(call stamp,tools/synth.tcl constraints/$*_func.sdc $(SIGNOFF_SDC) $(TECH) $(if $(filter lane,$*),$(LANE_RTL),$(FITZROY_RTL)))
+	$(call stamp,tools/synth.tcl $(if $(filter lane,$*),$(LANE_SDC),$(FITZROY_SDC)) $(SIGNOFF_SDC) $(TECH) $(if $(filter lane,$*),$(LANE_RTL),$(FITZROY_RTL)))
 
 $(BUILD)/lane/synth/lane.v: $(BUILD)/lane/synth/inputs.sha
 	rm -rf $(@D)/stages

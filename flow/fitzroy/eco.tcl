@@ -42,6 +42,14 @@ repair_on_routes $tech(margin,eco) $tech(hold_margin,eco) [list -ext_model_file 
 file mkdir $build/fitzroy/eco
 drt::check_drc -output_file $build/fitzroy/eco/drc.rpt
 set markers [count_markers $build/fitzroy/eco/drc.rpt]
+
+# A marker that routing left is cleared by routing its nets again.
+if {$markers > 0} {
+    lassign [split [dict get $tech(layers,fitzroy) signal] -] bottom top
+    puts "eco: $markers router markers, [reroute_marked_nets $build/fitzroy/eco/drc.rpt $bottom $top] nets routed again"
+    drt::check_drc -output_file $build/fitzroy/eco/drc.rpt
+    set markers [count_markers $build/fitzroy/eco/drc.rpt]
+}
 set antennas [check_antennas]
 
 extract_with_faults $rules

@@ -41,6 +41,14 @@ repair_on_routes $tech(margin,eco) $tech(hold_margin,eco) [list -ext_model_file 
 file mkdir $build/lane/eco
 drt::check_drc -output_file $build/lane/eco/drc.rpt
 set markers [count_markers $build/lane/eco/drc.rpt]
+
+# A marker that routing left is cleared by routing its nets again.
+if {$markers > 0} {
+    lassign [split [dict get $tech(layers,lane) signal] -] bottom top
+    puts "eco: $markers router markers, [reroute_marked_nets $build/lane/eco/drc.rpt $bottom $top] nets routed again"
+    drt::check_drc -output_file $build/lane/eco/drc.rpt
+    set markers [count_markers $build/lane/eco/drc.rpt]
+}
 set antennas [check_antennas]
 
 extract_parasitics -ext_model_file $rules

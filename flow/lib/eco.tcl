@@ -33,6 +33,64 @@ proc count_markers {report} {
     return $count
 }
 
+# Nets that a router marker in a DRC report names. Their wires are removed
+# and routed again from new guides, round a blockage over each marker's box
+# on its layer and the layers next to it, so that the router does not draw
+# the same shape again. The blockages go once routing is done, and the
+# report is written anew. Every other wire stays as it is.
+proc reroute_marked_nets {report bottom top} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set dbu   [$block getDbUnitsPerMicron]
+    set bloat 0.05
+
+    set nets {}
+    foreach name [lsort -unique [regexp -all -inline -line {net:\S+} $text]] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    if {[llength $nets] == 0} {
+        return 0
+    }
+
+    set blockages {}
+    foreach {match x1 y1 x2 y2 name} [regexp -all -inline -line \
+        {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL"} {
+            continue
+        }
+        set level [$layer getNumber]
+        foreach near [$tech getLayers] {
+            if {abs([$near getNumber] - $level) > 1 || [$near getType] ni {ROUTING CUT}} {
+                continue
+            }
+            lappend blockages [odb::dbObstruction_create $block $near \
+                [expr {round(($x1 - $bloat) * $dbu)}] [expr {round(($y1 - $bloat) * $dbu)}] \
+                [expr {round(($x2 + $bloat) * $dbu)}] [expr {round(($y2 + $bloat) * $dbu)}]]
+        }
+    }
+
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $report -verbose 1
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    return [llength $nets]
+}
+
 # The report lists the figures before and after, then every instance that
 # the repair added, resized or removed.
 proc write_eco_report {file before after masters_before masters_after extra} {

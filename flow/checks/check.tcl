@@ -645,7 +645,9 @@ check_item slvt_share {
     set slvt  0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$inst isPhysicalOnly] || [string match TAPCELL* [$master getName]]} {
+        # Fill takes the flavour of its neighbours and counts as no cell.
+        if {[$master isBlock] || [$inst isPhysicalOnly] || [string match TAPCELL* [$master getName]]
+            || [string match FILLER* [$master getName]]} {
             continue
         }
         incr cells

@@ -146,3 +146,15 @@ pictures-900:
 	mkdir -p runs/images
 	convert $(GRADE_BUILD)/fitzroy/final/fitzroy.png -resize 480x480 runs/images/grade_900_fitzroy_final.png
 	convert $(GRADE_BUILD)/lane/final/lane.png -resize 600x600 runs/images/grade_900_lane_final.png
+
+# --------------------------------------------------------------------------
+# Wire values fitted to the grade's own layouts
+# --------------------------------------------------------------------------
+
+# The fit stays in the grade's build folder and is compared with the
+# released values, which the grade's technology variant reads as long as
+# they hold (runs/g1_grade_900.rst).
+.PHONY: fit-rc-900
+fit-rc-900:
+	$(GRADE_MAKE) fit-rc
+	diff flow/tech/layer_rc.tcl $(GRADE_BUILD)/rcfit/layer_rc.tcl || true

@@ -30,6 +30,11 @@ GRADE_TCL    := $(if $(GRADE),flow/grade_$(GRADE)/lane.tcl flow/grade_$(GRADE)/f
 LANE_SDC     := constraints/lane$(GRADE_SUFFIX)_func.sdc
 FITZROY_SDC  := constraints/fitzroy$(GRADE_SUFFIX)_func.sdc
 
+# A grade takes its pins from the floorplans of the released build in
+# RELEASED_BUILD.
+RELEASED_BUILD ?=
+released_pins   = $(if $(RELEASED_BUILD),$(RELEASED_BUILD)/$(1)/floorplan/$(1).def)
+
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 LIB_TCL     := flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl $(GRADE_TCL)
 TECH        := $(BUILD)/tech/tech.tcl
@@ -90,10 +95,10 @@ $(BUILD)/fitzroy/synth/fitzroy.v: $(BUILD)/fitzroy/synth/inputs.sha
 # --------------------------------------------------------------------------
 
 $(BUILD)/lane/floorplan/inputs.sha: $(BUILD)/lane/synth/lane.v FORCE
-	$(call stamp,flow/lane/floorplan.tcl $(LIB_TCL) $(TECH) $(LANE_SDC) $(BUILD)/lane/synth/lane.v)
+	$(call stamp,flow/lane/floorplan.tcl $(LIB_TCL) $(TECH) $(LANE_SDC) $(BUILD)/lane/synth/lane.v $(call released_pins,lane))
 
 $(BUILD)/lane/floorplan/lane.odb: $(BUILD)/lane/floorplan/inputs.sha
-	$(call layout,flow/lane/floorplan.tcl,$(@D)/floorplan.log)
+	RELEASED_BUILD=$(RELEASED_BUILD) $(call layout,flow/lane/floorplan.tcl,$(@D)/floorplan.log)
 
 $(BUILD)/lane/pdn/inputs.sha: $(BUILD)/lane/floorplan/lane.odb FORCE
 	$(call stamp,flow/lane/pdn.tcl $(LIB_TCL) $(TECH) $(LANE_SDC) $(BUILD)/lane/floorplan/lane.odb)
@@ -164,10 +169,10 @@ $(BUILD)/lane/views/lane_SS.lib: $(BUILD)/lane/views/inputs.sha
 # --------------------------------------------------------------------------
 
 $(BUILD)/fitzroy/floorplan/inputs.sha: $(BUILD)/fitzroy/synth/fitzroy.v $(LANE_VIEWS) FORCE
-	$(call stamp,flow/fitzroy/floorplan.tcl $(LIB_TCL) $(TECH) $(FITZROY_SDC) $(BUILD)/fitzroy/synth/fitzroy.v $(LANE_VIEWS) $(BUILD)/lane/views/lane.lef)
+	$(call stamp,flow/fitzroy/floorplan.tcl $(LIB_TCL) $(TECH) $(FITZROY_SDC) $(BUILD)/fitzroy/synth/fitzroy.v $(LANE_VIEWS) $(BUILD)/lane/views/lane.lef $(call released_pins,fitzroy))
 
 $(BUILD)/fitzroy/floorplan/fitzroy.odb: $(BUILD)/fitzroy/floorplan/inputs.sha
-	$(call layout,flow/fitzroy/floorplan.tcl,$(@D)/floorplan.log)
+	RELEASED_BUILD=$(RELEASED_BUILD) $(call layout,flow/fitzroy/floorplan.tcl,$(@D)/floorplan.log)
 
 $(BUILD)/fitzroy/pdn/inputs.sha: $(BUILD)/fitzroy/floorplan/fitzroy.odb $(LANE_VIEWS) FORCE
 	$(call stamp,flow/fitzroy/pdn.tcl $(LIB_TCL) $(TECH) $(FITZROY_SDC) $(BUILD)/fitzroy/floorplan/fitzroy.odb $(LANE_VIEWS) $(BUILD)/lane/views/lane.lef)
@@ -339,12 +344,13 @@ early: $(BUILD)/lane/place/lane.odb $(BUILD)/fitzroy/place/fitzroy.odb
 # The top's run reads the lane's views, which come from the routed lane.
 # The bench of release 1.1's ECO runs on its patched copy of the RTL and
 # bench, and the 900 MHz grade is held to its own limits. The patched copy
-# is made first, and then the three bench runs and both layout runs go side
-# by side, each on its own cores.
+# and the lane's floorplan, whose pins the grade keeps, are made first, and
+# then the three bench runs and both layout runs go side by side, each on
+# its own cores.
 .PHONY: ci ci-bench-lane ci-bench-fitzroy ci-bench-config-lock ci-layout ci-early
 
 ci:
-	$(MAKE) grade-source
+	$(MAKE) grade-source $(BUILD)/lane/floorplan/lane.odb
 	$(MAKE) -j 5 ci-bench-lane ci-bench-fitzroy ci-bench-config-lock ci-layout ci-900-checks
 
 ci-bench-lane:

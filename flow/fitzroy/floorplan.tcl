@@ -253,6 +253,12 @@ for {set x 0.3} {$x < $hub_width} {set x [expr {$x + 5.4}]} {
 }
 place_pins -hor_layers {M4} -ver_layers {M3} {*}$keep_out
 
+# A grade keeps the released pins, from the floorplan that its settings
+# name, so that the block drops into the released floorplan around it.
+if {[info exists released_pins]} {
+    puts "pins as released: [copy_pin_places $released_pins]"
+}
+
 # --------------------------------------------------------------------------
 # Taps
 # --------------------------------------------------------------------------

@@ -6,8 +6,10 @@
 # its own. A make of its own runs there, with the grade's constraints,
 # technology variant and settings, and with the patched copy of the top's
 # RTL that the ECO of release 1.1 makes. The lane's RTL is not patched.
+# Both levels take their pins from the released floorplans, which release
+# 1.1's ECO keeps.
 GRADE_BUILD := $(BUILD)/grade_900
-GRADE_MAKE   = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=900 FITZROY_RTL="$(ECO_RTL)"
+GRADE_MAKE   = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=900 FITZROY_RTL="$(ECO_RTL)" RELEASED_BUILD=$(BUILD)
 GRADE_STAGES := synth-lane place-lane route-lane final-lane synth-fitzroy place-fitzroy route-fitzroy final-fitzroy
 
 .PHONY: grade-source $(addsuffix -900,$(GRADE_STAGES))
@@ -30,7 +32,8 @@ grade-source: eco-source
 # Layout
 # --------------------------------------------------------------------------
 
-$(addsuffix -900,$(GRADE_STAGES)): grade-source
+$(addsuffix -900,$(GRADE_STAGES)): grade-source $(BUILD)/lane/floorplan/lane.odb
+	$(if $(findstring fitzroy,$@),$(MAKE) --no-print-directory $(BUILD)/fitzroy/floorplan/fitzroy.odb)
 	$(GRADE_MAKE) $(patsubst %-900,%,$@)
 
 # --------------------------------------------------------------------------
@@ -43,7 +46,9 @@ $(addsuffix -900,$(GRADE_STAGES)): grade-source
 # DEF, the top on its netlist with the views of the grade's routed lane.
 .PHONY: ci-900 ci-900-checks ci-early-900
 
-ci-900: grade-source
+# The grade's lane takes its pins from the released lane's floorplan, which
+# is made first.
+ci-900: grade-source $(BUILD)/lane/floorplan/lane.odb
 	$(MAKE) --no-print-directory ci-900-checks
 
 ci-900-checks:

@@ -127,6 +127,12 @@ foreach port [$block getBTerms] {
 set_io_pin_constraint -pin_names $interface -region right:*
 place_pins -hor_layers M4 -ver_layers M5
 
+# A grade keeps the released pins, from the floorplan that its settings
+# name, so that the block drops into the released floorplan around it.
+if {[info exists released_pins]} {
+    puts "pins as released: [copy_pin_places $released_pins]"
+}
+
 # --------------------------------------------------------------------------
 # Taps
 # --------------------------------------------------------------------------

@@ -131,3 +131,54 @@ proc inside_die {x y} {
     }
     return $in
 }
+
+# --------------------------------------------------------------------------
+# Pins of a released floorplan
+# --------------------------------------------------------------------------
+
+# Every signal pin takes the layer, shape and place that the PINS section of
+# a released DEF gives it, and every signal port must have one there.
+proc copy_pin_places {def} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set channel [open $def]
+    set inside 0
+    set placed {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units] && $units != [$block getDbUnitsPerMicron]} {
+            error "$def: $units units per um, the design has [$block getDbUnitsPerMicron]"
+        }
+        if {[regexp {^PINS } $line]} {
+            set inside 1
+        } elseif {!$inside} {
+            continue
+        } elseif {[regexp {^END PINS} $line]} {
+            break
+        } elseif {[regexp {^\s*- (\S+) } $line -> name]} {
+            set shape {}
+        } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            set shape [list $layer $x1 $y1 $x2 $y2]
+        } elseif {[regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL" || $orient ne "N" || [llength $shape] != 5} {
+                error "$def: pin $name is not a single shape of a port of this design"
+            }
+            foreach pin [$bterm getBPins] {
+                odb::dbBPin_destroy $pin
+            }
+            lassign $shape layer x1 y1 x2 y2
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+            $pin setPlacementStatus FIRM
+            lappend placed $name
+        }
+    }
+    close $channel
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+            error "$def: no pin for port [$bterm getName]"
+        }
+    }
+    return [llength $placed]
+}
+

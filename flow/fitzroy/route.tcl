@@ -35,6 +35,23 @@ global_route -congestion_report_file $build/fitzroy/grt/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+
+# A grade's settings may name ports, with their function-mode values, that
+# case analysis holds constant but that switch in test, such as the scan
+# enable that the clock gates' SE pins read. Sign-off judges slew and load
+# on their nets without the constants, so those nets are repaired once
+# more on the global routes with the ports free, with a margin for the
+# detailed routes.
+if {[info exists switching_ports]} {
+    foreach {port value} $switching_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design -slew_margin 15 -cap_margin 15
+    foreach {port value} $switching_ports {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 repair_timing -setup -setup_margin $tech(margin,grt)
 repair_timing -hold -hold_margin $tech(hold_margin,grt)
 detailed_placement

@@ -60,15 +60,15 @@ lane,timed_endpoints,32674
 lane,wire_length_um,167103
 lane_900,bench_pass1_block_cycles,52
 lane_900,bench_table_build_cycles,3391
-lane_900,cell_area_um2,4888.25
+lane_900,cell_area_um2,4838.97
 lane_900,core_area_um2,11043.8
 lane_900,die_area_um2,11043.8
 lane_900,excepted_endpoints,0
 lane_900,exceptions,4
-lane_900,hold_slack_ns,0.007508
+lane_900,hold_slack_ns,0.011806
 lane_900,period_ns,1.111
-lane_900,power_mw,25.7204
-lane_900,setup_slack_ns,0.043648
+lane_900,power_mw,25.619
+lane_900,setup_slack_ns,0.048931
 lane_900,synth_cells,24222
 lane_900,timed_endpoints,32674
-lane_900,wire_length_um,170553
+lane_900,wire_length_um,172193

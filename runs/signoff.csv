@@ -16,19 +16,19 @@ fitzroy,timed_endpoints,48033
 fitzroy,wire_length_um,927318
 fitzroy_900,bench_pass1_block_cycles,52
 fitzroy_900,bench_table_build_cycles,3391
-fitzroy_900,cell_area_um2,8369.11
+fitzroy_900,cell_area_um2,8449.28
 fitzroy_900,core_area_um2,111602
 fitzroy_900,die_area_um2,111602
 fitzroy_900,excepted_endpoints,8
 fitzroy_900,exceptions,8
-fitzroy_900,hold_slack_ns,0.012207
+fitzroy_900,hold_slack_ns,0.009916
 fitzroy_900,max_delays_ns,1.111
 fitzroy_900,period_ns,1.111
-fitzroy_900,power_mw,167.122
-fitzroy_900,setup_slack_ns,0.053897
+fitzroy_900,power_mw,166.987
+fitzroy_900,setup_slack_ns,0.020208
 fitzroy_900,synth_cells,42156
 fitzroy_900,timed_endpoints,48033
-fitzroy_900,wire_length_um,920059
+fitzroy_900,wire_length_um,917580
 fitzroy_config_lock,bench_pass1_block_cycles,52
 fitzroy_config_lock,bench_table_build_cycles,3391
 fitzroy_config_lock,cell_area_um2,8342.06

@@ -291,3 +291,68 @@ same read-back as in section 2.1 (``build/config_lock/handoff/readback.rpt``).
 The lane's views are those of release 1.0. ``make eco-views`` builds the
 1.1 views alone, and ``make eco-final`` the ECO's database and GDS under
 ``build/config_lock/fitzroy/final/``.
+
+11 Release 1.2, the 900 MHz grade
+=================================
+
+Release 1.2 is release 1.1 at 900 MHz. Its function, registers and ``ID``
+(0x465A0101) are those of release 1.1, and so are its outline, notch, pins
+(names, layers, places and order) and bumps, so it drops into the chip's
+floorplan in place of 1.1. Its abstract equals 1.1's (section 11.3).
+
+11.1 Clocks and port budgets
+----------------------------
+
+The clocks and budgets that differ are listed below. Both clocks still come
+from one source with their rising edges aligned.
+
+======================================  ==============  ==============
+Item                                    Release 1.1     Release 1.2
+======================================  ==============  ==============
+``clk_core`` period                     1.25 ns         1.111 ns
+``clk_cfg`` period                      2.5 ns          2.222 ns
+compressed streams, external delay      450 ps          450 ps
+coefficient streams, external delay     600 ps          600 ps
+AXI4-Lite and ``irq``, external delay   1,250 ps        1,250 ps
+scan shift period                       10 ns           10 ns
+======================================  ==============  ==============
+
+The external delays stay in ps, because the logic outside the block does
+not speed up with its clock. The chip must therefore meet them at 900 MHz
+as at 800 MHz. The insertion delays of the grade's timing models are
+listed below, from the clock pin to the registers and macros at an input
+transition of 20 ps.
+
+==========  ======  ==============  ==============
+Clock       Corner  Earliest (ps)   Latest (ps)
+==========  ======  ==============  ==============
+clk_core    SS      306.7           413.3
+clk_core    FF      195.6           269.1
+clk_cfg     SS      388.1           400.3
+clk_cfg     FF      231.6           239.8
+==========  ======  ==============  ==============
+
+The figures come from the grade's models of run G5. The lanes' abstract
+differs from 1.1's only by the SLVT implant layers among its obstructions.
+
+11.2 Power
+----------
+
+Power of the workload at TT is 167.1 mW for the whole block and 25.7 mW for
+one lane (runs G3 and G2), against 151.8 mW and 22.9 mW at 800 MHz, and
+leakage is 1.33 mW and 0.79 mW, against 1.30 mW and 0.78 mW. The static drop is 1.25% at the top and 0.98% inside a
+lane, within the 1.8% and 1.2% that the grade gives each level of the 3%
+budget. The bump array and straps are those of section 4.
+
+11.3 Views
+----------
+
+``make handoff`` also builds the grade's views in
+``build/grade_900/handoff/``, with the file names of section 2 and the
+read-back of section 2.1 (``build/grade_900/handoff/readback.rpt``). The
+target ``handoff-1.2`` builds them alone and compares the top's abstract
+with release 1.1's, which it equals. The grade's timing models and
+constraints replace 1.1's, and the lane's views are the grade's own. The
+grade's cells include SLVT (``*_ASAP7_75t_SL``), 2.0% of the lane's and
+3.4% of the top's, so the chip's flow must read the kit's SLVT libraries
+and layouts as well.

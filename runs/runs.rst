@@ -13,7 +13,8 @@ Every run that decided something is listed below. Slack figures are at the
 SS corner with scan flops, clock gates, 5% OCV, 10% on the macros' typical
 views and 40 ps of setup uncertainty, before the clock tree (ideal clocks),
 so hold is not yet repaired, except in the rows of L1, L2, T1 to T4 and
-M2, which are after the clock tree with hold at FF. The DRC column of routed
+M2, which are after the clock tree with hold at FF. Rows G1 to G5 are the
+900 MHz grade at 1.111 ns, after the clock tree, with hold at FF. The DRC column of routed
 rows counts the router's markers away from the notch's pins. Rows C1 to C3
 are synthesis trials, timed by the synthesis tool's estimate, with WNS in ps
 and TNS in ns, and their last column gives cells, not area.
@@ -90,6 +91,16 @@ C1    58e34e0     fitzroy  synth    -217   -217.1 ps    -77.7  n/r       n/r    
 C2    58e34e0     fitzroy  synth    -357   -356.7 ps    -72.9  n/r       n/r       n/r    41,821 cells
 C3    58e34e0     fitzroy  synth    -30    -29.8 ps     -2.3   n/r       n/r       n/r    42,572 cells
 X1    3082b92     fitzroy  eco 1.1  0 ps   +94.4 ps     0      +12.9 ps  -         0      317.0 x 352.1
+G1    6bf2202     lane     final    0 ps   +46.9 ps     0      +12.0 ps  0         0      138.2 x 79.9
+G1    6bf2202     fitzroy  final    0 ps   +27.0 ps     0      +12.3 ps  0         0      317.0 x 352.1
+G2    f05b721     lane     final    0 ps   +45.1 ps     0      +5.5 ps   0         0      138.2 x 79.9
+G2    f05b721     fitzroy  final    0 ps   +51.0 ps     0      +12.4 ps  0         1      317.0 x 352.1
+G3    0dd90e5     fitzroy  final    0 ps   +51.0 ps     0      +12.4 ps  0         0      317.0 x 352.1
+G4    5b559c6     lane     cts      0 ps   +40.5 ps     0      +10.0 ps  -         -      138.2 x 79.9
+G4    5b559c6     lane     final    0 ps   +45.2 ps     0      +10.4 ps  0         0      138.2 x 79.9
+G4    5b559c6     fitzroy  cts      0 ps   +22.9 ps     0      +10.2 ps  -         -      317.0 x 352.1
+G4    5b559c6     fitzroy  final    0 ps   +8.7 ps      0      +9.5 ps   0         0      317.0 x 352.1
+G5    c6a4a8a     fitzroy  final    0 ps   +8.8 ps      0      +9.7 ps   0         0      317.0 x 352.1
 ====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
 
 The sign-off command's runs are listed below. ``runs/signoff.csv`` is
@@ -125,6 +136,15 @@ X1    3082b92     ECO 1.1  all, X1 build              SIGNOFF FAIL, 29 passed; l
 X2    160cf4a     ECO 1.1  lane, then all --record    SIGNOFF PASS lane (29 checks) and ECO (30 checks); ECO's rows recorded
 V5    876ebd5     all      make signoff, clean clone  SIGNOFF PASS lane (29), top (30), ECO 1.1 (31 checks); own checks fail on correlation
 V6    876ebd5     ECO 1.1  all, --release, V5 build   SIGNOFF PASS (31 checks), report release=true
+G1    6bf2202     lane 900 all                        FAIL on record alone (no row yet); 28 checks pass
+G2    f05b721     lane 900 all, with --record         SIGNOFF PASS (28 checks), setup +43.6 ps, hold +7.5 ps
+G2    f05b721     top 900  all                        FAIL: routing, one router marker; stopped after it
+G3    0dd90e5     top 900  all, with --record         SIGNOFF PASS (29 checks), setup +53.9 ps, hold +12.2 ps
+G3    68a0724     top 900  early, coef streams 500 ps FAIL: sdc, as the review's case G-3 asks
+G3    910a8c6     lane 900 all, --release, G2 build   SIGNOFF PASS (29 checks), record included
+G4    5b559c6     lane 900 all, with --record         SIGNOFF PASS (28 checks), setup +48.9 ps, hold +11.8 ps
+G4    5b559c6     top 900  all                        FAIL: electrical, slew of the scan enable's net; stopped
+G5    c6a4a8a     top 900  all, with --record         G5_TOP
 ====  ==========  =======  =========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check
@@ -163,3 +183,5 @@ It gave 53.8% (lane) and 50.3% (top) of nets within 15%, against 49.4% and
 * ``release_runs.rst``: V1 to V4, the build and sign-off of release 1.0.
 * ``x1_config_lock_eco.rst``: X1, X2, V5 and V6, the job register lock of
   release 1.1 as an ECO on the released top, and its release runs.
+* ``g1_grade_900.rst``: G1 to G5, the 900 MHz grade of release 1.1, and
+  its release runs.

@@ -8,7 +8,15 @@ and a top level with 34 SRAM macros in an L-shaped outline.
 
 ![Routed top level](runs/images/fitzroy_final.png)
 
-The design is **not signed off**. Release 1.1 is commit `876ebd5`
+The design is **not signed off**. Release 1.2 is the 900 MHz grade of
+release 1.1: the same function, ID, outline, pins, bumps and abstract,
+with clk_core at 1.111 ns and SLVT cells admitted (doc/release.rst,
+section 6). Both of its levels give SIGNOFF PASS in whole runs (G4 at the
+lane, G5 at the top), and its own checks pass but for the parasitic
+correlation, which misses as at 800 MHz. Its figures are in the third
+table below.
+
+Release 1.1 is commit `876ebd5`
 (doc/release.rst, section 5). It is release 1.0 with one functional ECO on
 the top: writes to the job registers `IMAGE`, `FORMAT` and `RESTART` while a
 pass runs are refused with SLVERR, and `ID` reads 0x465A0101. `make
@@ -83,6 +91,28 @@ from the size of the changed cones before the ECO was run.
 | Sign-off of the ECO with the release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (31 checks) | V6 |
 | Own checks on the ECO'd top | pass | pass: floorplan and scan checks, scan shift of 168 chains, four-state reset check, flat timing (+94.4 ps, +10.5 ps) | V5 |
 
+The 900 MHz grade gave the figures below: the lane in run G4 on commit
+`5b559c6` and the top in run G5 on commit `c6a4a8a`, whose lane is G4's
+byte for byte (runs/g1_grade_900.rst). Its port budgets stay in ps.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup slack at SS, 1.111 ns, extracted, 5% OCV, 40 ps uncertainty | 0 or better | lane +48.9 ps, top +20.2 ps | G4, G5 |
+| Hold slack at FF, extracted | 0 or better | lane +11.8 ps, top +9.9 ps | G4, G5 |
+| Flat timing of the whole block at 1.111 ns, both modes, SS and FF | 0 or better | setup +8.8 ps, hold +9.7 ps | G5 |
+| Static IR drop on VDD and VSS, lane and top | 1.2% and 1.8% | lane 0.98%, top 1.24% | G4, G5 |
+| SLVT share of cells, each level | at most 32% | lane 2.2%, top 3.4% | G5 |
+| Power of the workload at TT (leakage) | | lane 25.6 mW (0.79 mW), top 167.0 mW (1.33 mW); 1.1: 22.9 (0.78) and 151.8 (1.30) | G4, G5 |
+| Sign-off DRC and LVS, router markers | no error | none, LVS pass, 0 markers | G4, G5 |
+| Coverage of lines and branches | at least 90% | lane 99.8% and 99.3%, top 99.9% and 99.7% | G4, G5 |
+| Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | lane 27 and 19, top 28 and 19 | G4, G5 |
+| pass1_block_cycles and table_build_cycles | at most 56 and 16,000 | 52 and 3,391 | G5 |
+| Outline, pins and top abstract | those of release 1.1 | lane 11,043.8 um2, top 111,602.3 um2; top LEF equal to 1.1's | G5 |
+| Stage margins | within 30 ps | lane +4.7 ps, top -14.1 ps | G5 |
+| Parasitic correlation, nets over 20 um | mean within 5%, 95% within 15% | mean -1.3% and -0.5%; 47.7% and 57.7% within 15%, short | G5 |
+| Sign-off at both levels | SIGNOFF PASS | lane PASS (28 checks), top PASS on every check (G5 and the rerun of its power and levels checks) | G4, G5 |
+| Own checks at the grade | pass | all pass but the correlation | G5 |
+
 Closed: the specification and review table (doc/), the reference model and
 its cases, the RTL of both levels (frozen), the self-checking testbench with
 both figures, a dense-lane run and a job whose last input byte arrives after
@@ -114,6 +144,10 @@ Open, each with its figure in signoff/pending and its record in runs/:
   lane's pace by a cycle, which the specification does not fix, two got
   no answer from the proof, and one changes an SRAM pin in idle cycles,
   which the proof compares as it stands (runs/e2_survivor_proofs.rst);
+* in release 1.2, the correlation misses at the grade as well (47.7% and
+  57.7% of nets within 15%, run G5), and the lane's four survivors are
+  those of release 1.0. The grade's wire values are the released ones,
+  since a fit to its own layouts moved no layer by more than 4.8%;
 * in release 1.1, the correlation stays listed with release 1.0's figures,
   since the ECO routes only its own nets, and the stage margins are those
   of release 1.0, since the ECO builds no clock tree. The
@@ -154,7 +188,11 @@ coverage and mutant checks at both levels and on the patched copy of
 release 1.1's ECO, the lane through synthesis,
 floorplan, power grid and global placement with the project's floorplan and
 scan checks, the equivalence proof of the lane's placed netlist against the
-RTL, and the early sign-off runs of both levels.
+RTL, and the early sign-off runs of both levels. For the 900 MHz grade it
+runs the lock and design checks of both levels, the grade's lane through
+global placement with the floorplan and scan checks (the SLVT share
+included), the equivalence proof of that placed lane, and the early
+sign-off runs of both grade levels (`make ci-900`).
 
 `make signoff` builds both levels from the checkout to GDS, with the ECO
 stage on each routed database before fill, runs the sign-off
@@ -166,12 +204,16 @@ timing of the whole block (`make flat-timing`), the parasitic correlation
 (`make margins-lane`, `make margins-fitzroy`). It then builds the ECO of
 release 1.1 on the top's final database (`make eco-final`), runs the
 sign-off command on it with signoff/fitzroy_config_lock.toml, and the own
-checks that apply to it (`make eco-own-checks`). It names every step that
-failed. `make fit-rc` refits the wire values of flow/tech/layer_rc.tcl after a
+checks that apply to it (`make eco-own-checks`), and last the 900 MHz
+grade: both levels built in build/grade_900 (`make final-lane-900
+final-fitzroy-900`), signed off with signoff/lane_900.toml and
+signoff/fitzroy_900.toml, and its own checks (`make own-checks-900`). It
+names every step that failed. `make fit-rc` refits the wire values of flow/tech/layer_rc.tcl after a
 layout change. Other targets are `make model` (regenerates tests/cases),
 `make synth-lane`, `make place-fitzroy`, `make final-lane`,
-`make final-fitzroy`, `make handoff` (the hand-off views of both releases,
-each read back), `make eco-views`, `make eco-picture`
+`make final-fitzroy`, `make handoff` (the hand-off views of every release,
+each read back; `make handoff-1.2` for the grade alone), `make eco-views`,
+`make eco-picture`, `make fit-rc-900`, `make pictures-900`
 and `make pictures`. Results go to build/, which may be a
 link to a cache folder.
 
@@ -191,9 +233,9 @@ make and Python 3.
 | model/ | the bit-exact reference model and the case generator |
 | tests/ | generated test cases and the project's own test runs |
 | tb/ | the self-checking top-level testbench and unit benches |
-| constraints/ | SDC of both levels in function and shift mode |
-| flow/ | the layout scripts of each level (floorplan, power grid, placement, clock tree, routing, ECO, finishing and views), with the technology set-up and fitted wire values in tech/, shared procedures in lib/, the own checks in checks/ and the hand-off views in handoff/ |
+| constraints/ | SDC of both levels in function and shift mode, and the 900 MHz grade's function mode |
+| flow/ | the layout scripts of each level (floorplan, power grid, placement, clock tree, routing, ECO, finishing and views), with the technology set-up and fitted wire values in tech/, shared procedures in lib/, the own checks in checks/, the hand-off views in handoff/, and the 900 MHz grade's settings and make rules in grade_900/ |
 | eco/ | the ECO of release 1.1: the RTL and bench patches, the cone comparison, the layout stage, its make rules and picture script |
 | tools/ | everything that names the tools, with their versions |
-| signoff/ | sign-off configurations (lane, top, and the ECO of release 1.1), the settings that both top releases share, the bump list, the locked limits and the pending list |
+| signoff/ | sign-off configurations (lane, top, the ECO of release 1.1, and both levels of the 900 MHz grade), the settings that the releases share, the bump list, the locked limits and the pending list |
 | runs/ | the table of runs, their records and the layout pictures |

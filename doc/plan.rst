@@ -756,6 +756,13 @@ failing path. Clock nets keep the 800 MHz cells. The flow is that of
 the grade's constraints, and each change is judged at placement or global
 route from its paths.
 
+Two settings of the grade came from its runs (runs G1 to G5). The lane's
+outline and both levels' pins are copied from the released floorplans,
+because the floorplan would size the lane and the pin placer order the
+pins by the grade's netlist. The routing stage repairs slew on the nets of
+``scan_en`` and ``test_mode`` once more with their case constants off,
+because sign-off judges slew on them without the constants.
+
 Useful skew is kept to named capture registers and to 30 ps, the lane
 tree's skew bound, and each register keeps +10 ps on its own paths and
 15 ps of hold at FF. On that rule skew alone closes 5 of the lane's 11 and

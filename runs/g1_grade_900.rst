@@ -36,7 +36,7 @@ missed at the lane by 4.8 ps, and ``1978e3e`` set the grade's tree margin
 G2 rebuilt the grade on ``f05b721``. The synthesis stamp had named the
 800 MHz lane constraints, so G1's lane kept a netlist synthesized with the
 first lane split (611 ps to the top on every port), while its layout
-stages read the split of section 10.8. G2's lane netlist is synthesized
+stages read the split of the plan's section 10.8. G2's lane netlist is synthesized
 from the constraints that its layout reads. G2's lane passed its whole
 sign-off run with ``--record``. The top's run failed its routing check on
 one router marker and was stopped after it.
@@ -77,18 +77,18 @@ sign-off run with ``--record``.
 The flow's figures of each run are listed below, setup at SS and hold at
 FF on the extracted final database.
 
-====  ==========  =======  ==========  ==========  ===================
-Run   Commit      Level    Setup       Hold (FF)   Router markers
-====  ==========  =======  ==========  ==========  ===================
-G1    ``6bf2202``  lane     +46.9 ps    +12.0 ps    0
-G1    ``6bf2202``  top      +27.0 ps    +12.3 ps    0
-G2    ``f05b721``  lane     +45.1 ps    +5.5 ps     0
-G2    ``f05b721``  top      +51.0 ps    +12.4 ps    1
-G3    ``0dd90e5``  top      +51.0 ps    +12.4 ps    0
-G4    ``5b559c6``  lane     +45.2 ps    +10.4 ps    0
-G4    ``5b559c6``  top      +8.7 ps     +9.5 ps     0
-G5    ``c6a4a8a``  top      +8.8 ps     +9.7 ps     0
-====  ==========  =======  ==========  ==========  ===================
+====  ============  =======  ==========  ==========  ===================
+Run   Commit        Level    Setup       Hold (FF)   Router markers
+====  ============  =======  ==========  ==========  ===================
+G1    ``6bf2202``   lane     +46.9 ps    +12.0 ps    0
+G1    ``6bf2202``   top      +27.0 ps    +12.3 ps    0
+G2    ``f05b721``   lane     +45.1 ps    +5.5 ps     0
+G2    ``f05b721``   top      +51.0 ps    +12.4 ps    1
+G3    ``0dd90e5``   top      +51.0 ps    +12.4 ps    0
+G4    ``5b559c6``   lane     +45.2 ps    +10.4 ps    0
+G4    ``5b559c6``   top      +8.7 ps     +9.5 ps     0
+G5    ``c6a4a8a``   top      +8.8 ps     +9.7 ps     0
+====  ============  =======  ==========  ==========  ===================
 
 2 Worst paths
 =============
@@ -308,21 +308,25 @@ its own would not mend the correlation.
 9 Released designs
 ==================
 
-The 800 MHz final DEFs were built from a clean clone of each commit below
-and compared by checksum. Every one equals the DEF of release 1.1's build.
+The 800 MHz final DEFs were built at each commit below and compared by
+checksum: at ``e8fd5d7`` in the build of release 1.1, at ``cc3f3ad`` in a
+clean clone, at ``68a0724`` in that clone brought up to date, and at
+``1f51a1a`` in run V7's clean clone. Every one equals the DEF of release
+1.1's build.
 
-==========================  ============  ============  ============
-DEF                         ``e8fd5d7``   ``cc3f3ad``   ``68a0724``
-==========================  ============  ============  ============
-lane                        ``b7c5a00a``  ``b7c5a00a``  ``b7c5a00a``
-top, release 1.0            ``a1f7570e``  ``a1f7570e``  ``a1f7570e``
-top, release 1.1 (ECO)      ``9210b6e9``  ``9210b6e9``  ``9210b6e9``
-==========================  ============  ============  ============
+==========================  ============  ============  ============  ============
+DEF                         ``e8fd5d7``   ``cc3f3ad``   ``68a0724``   ``1f51a1a``
+==========================  ============  ============  ============  ============
+lane                        ``b7c5a00a``  ``b7c5a00a``  ``b7c5a00a``  ``b7c5a00a``
+top, release 1.0            ``a1f7570e``  ``a1f7570e``  ``a1f7570e``  ``a1f7570e``
+top, release 1.1 (ECO)      ``9210b6e9``  ``9210b6e9``  ``9210b6e9``  ``9210b6e9``
+==========================  ============  ============  ============  ============
 
 The first eight hex digits of each SHA-256 are given. ``e8fd5d7`` is the
 last commit of release 1.1's records, ``cc3f3ad`` the grade's first flow
-change, and ``68a0724`` the last commit that changed a flow script before
-the release.
+change, ``68a0724`` a later one, and ``1f51a1a`` the release commit of
+1.2. The 800 MHz stages whose scripts the grade's commits changed ran
+again and wrote the same DEFs.
 
 10 Not run
 ==========

@@ -107,45 +107,48 @@ The sign-off command's runs are listed below. ``runs/signoff.csv`` is
 written by the command's ``--record`` option, and its record check compares
 later runs with it.
 
-====  ==========  =======  =========================  ============================================
-Run   Commit      Level    Checks                     Result
-====  ==========  =======  =========================  ============================================
-S1    1eef503     fitzroy  lock, design, bench        PASS, pass1_block_cycles 52, table_build_cycles 3439
-S2    1eef503     fitzroy  mutants                    ERROR, the bench fails on the RTL as Yosys reads it
-E1    1eef503     both     early, on the placed DEF   PARTIAL (sdc, constrained, exceptions, taps pass)
-S3    ff46f86     fitzroy  mutants                    PASS, 26 of 30 and 17 of 20 caught, 7 survivors
-L1    ba0a788     lane     all, with --record         SIGNOFF PASS, setup +98.0 ps, hold +8.0 ps, IR 0.88%
-S4    5108a9d     fitzroy  mutants                    PASS, 3 survivors that no input reaches
-T1    f50df8b     fitzroy  all                        FAIL: crossings, routing, ir, drc, lvs, slack, electrical, record
-T2    9a730f8     fitzroy  all                        FAIL: levels only, besides seven rows to drop; IR 1.09%, DRC 0
-L2    44306e6     lane     all, with --record         SIGNOFF PASS, setup +90.7 ps, hold +11.6 ps, IR 0.88%
-T3    44306e6     fitzroy  all, with --record         FAIL on a stale pending row alone; 29 checks pass
-M1    8bd5b66     both     make signoff, clean clone  SIGNOFF PASS at both levels; own checks fail on correlation
-M2    58e34e0     both     make signoff, clean clone  as M1, figures equal; 81 minutes beside other runs
-S5    58e34e0     both     mutants                    PASS, lane 27 of 30 and 19 of 20, top 28 of 30 and 19 of 20
-M3    38e938e     both     make signoff, clean clone  SIGNOFF PASS at both levels; own checks fail on correlation
-E2    63a9415     both     survivor proofs (own)      top's 3 survivors proved equivalent; lane's 4 not (3 no answer, 1 macro pin)
-S6    66c7d0e     both     record runs of T11         lane whole run SIGNOFF PASS; top's placement, routing, slack, power and more recorded
-M4    33d4052     both     make signoff, clean clone  SIGNOFF PASS at both levels (lane 28, top 29 checks), equal to S6
-E3    29ad327     lane     survivor proof, lane 97    undecided at a budget of 5400 s (no relation after 3,836 s)
-V1    29ad327     both     make signoff, clean clone  SIGNOFF PASS at both levels (lane 28, top 29 checks); own checks fail on correlation
-V2    29ad327     both     all, --release, V1 build   lane SIGNOFF PASS (29 checks); top cut off after gatesim, no verdict
-V3    e3f04e0     both     make signoff, clean clone  SIGNOFF PASS at both levels (lane 29, top 30 checks, lock compared); own checks fail on correlation
-V4    e3f04e0     both     all, --release, V3 build   SIGNOFF PASS at both levels (lane 29, top 30 checks), figures equal to V3
-X1    3082b92     ECO 1.1  all, X1 build              SIGNOFF FAIL, 29 passed; levels (no lane run in the build) and record (no row yet)
-X2    160cf4a     ECO 1.1  lane, then all --record    SIGNOFF PASS lane (29 checks) and ECO (30 checks); ECO's rows recorded
-V5    876ebd5     all      make signoff, clean clone  SIGNOFF PASS lane (29), top (30), ECO 1.1 (31 checks); own checks fail on correlation
-V6    876ebd5     ECO 1.1  all, --release, V5 build   SIGNOFF PASS (31 checks), report release=true
-G1    6bf2202     lane 900 all                        FAIL on record alone (no row yet); 28 checks pass
-G2    f05b721     lane 900 all, with --record         SIGNOFF PASS (28 checks), setup +43.6 ps, hold +7.5 ps
-G2    f05b721     top 900  all                        FAIL: routing, one router marker; stopped after it
-G3    0dd90e5     top 900  all, with --record         SIGNOFF PASS (29 checks), setup +53.9 ps, hold +12.2 ps
-G3    68a0724     top 900  early, coef streams 500 ps FAIL: sdc, as the review's case G-3 asks
-G3    910a8c6     lane 900 all, --release, G2 build   SIGNOFF PASS (29 checks), record included
-G4    5b559c6     lane 900 all, with --record         SIGNOFF PASS (28 checks), setup +48.9 ps, hold +11.8 ps
-G4    5b559c6     top 900  all                        FAIL: electrical, slew of the scan enable's net; stopped
-G5    c6a4a8a     top 900  all, with --record         G5_TOP
-====  ==========  =======  =========================  ============================================
+====  ==========  ========  ===========================  ============================================
+Run   Commit      Level     Checks                       Result
+====  ==========  ========  ===========================  ============================================
+S1    1eef503     fitzroy   lock, design, bench          PASS, pass1_block_cycles 52, table_build_cycles 3439
+S2    1eef503     fitzroy   mutants                      ERROR, the bench fails on the RTL as Yosys reads it
+E1    1eef503     both      early, on the placed DEF     PARTIAL (sdc, constrained, exceptions, taps pass)
+S3    ff46f86     fitzroy   mutants                      PASS, 26 of 30 and 17 of 20 caught, 7 survivors
+L1    ba0a788     lane      all, with --record           SIGNOFF PASS, setup +98.0 ps, hold +8.0 ps, IR 0.88%
+S4    5108a9d     fitzroy   mutants                      PASS, 3 survivors that no input reaches
+T1    f50df8b     fitzroy   all                          FAIL: crossings, routing, ir, drc, lvs, slack, electrical, record
+T2    9a730f8     fitzroy   all                          FAIL: levels only, besides seven rows to drop; IR 1.09%, DRC 0
+L2    44306e6     lane      all, with --record           SIGNOFF PASS, setup +90.7 ps, hold +11.6 ps, IR 0.88%
+T3    44306e6     fitzroy   all, with --record           FAIL on a stale pending row alone; 29 checks pass
+M1    8bd5b66     both      make signoff, clean clone    SIGNOFF PASS at both levels; own checks fail on correlation
+M2    58e34e0     both      make signoff, clean clone    as M1, figures equal; 81 minutes beside other runs
+S5    58e34e0     both      mutants                      PASS, lane 27 of 30 and 19 of 20, top 28 of 30 and 19 of 20
+M3    38e938e     both      make signoff, clean clone    SIGNOFF PASS at both levels; own checks fail on correlation
+E2    63a9415     both      survivor proofs (own)        top's 3 survivors proved equivalent; lane's 4 not (3 no answer, 1 macro pin)
+S6    66c7d0e     both      record runs of T11           lane whole run SIGNOFF PASS; top's placement, routing, slack, power and more recorded
+M4    33d4052     both      make signoff, clean clone    SIGNOFF PASS at both levels (lane 28, top 29 checks), equal to S6
+E3    29ad327     lane      survivor proof, lane 97      undecided at a budget of 5400 s (no relation after 3,836 s)
+V1    29ad327     both      make signoff, clean clone    SIGNOFF PASS at both levels (lane 28, top 29 checks); own checks fail on correlation
+V2    29ad327     both      all, --release, V1 build     lane SIGNOFF PASS (29 checks); top cut off after gatesim, no verdict
+V3    e3f04e0     both      make signoff, clean clone    SIGNOFF PASS at both levels (lane 29, top 30 checks, lock compared); own checks fail on correlation
+V4    e3f04e0     both      all, --release, V3 build     SIGNOFF PASS at both levels (lane 29, top 30 checks), figures equal to V3
+X1    3082b92     ECO 1.1   all, X1 build                SIGNOFF FAIL, 29 passed; levels (no lane run in the build) and record (no row yet)
+X2    160cf4a     ECO 1.1   lane, then all --record      SIGNOFF PASS lane (29 checks) and ECO (30 checks); ECO's rows recorded
+V5    876ebd5     all       make signoff, clean clone    SIGNOFF PASS lane (29), top (30), ECO 1.1 (31 checks); own checks fail on correlation
+V6    876ebd5     ECO 1.1   all, --release, V5 build     SIGNOFF PASS (31 checks), report release=true
+G1    6bf2202     lane 900  all                          FAIL on record alone (no row yet); 28 checks pass
+G2    f05b721     lane 900  all, with --record           SIGNOFF PASS (28 checks), setup +43.6 ps, hold +7.5 ps
+G2    f05b721     top 900   all                          FAIL: routing, one router marker; stopped after it
+G3    0dd90e5     top 900   all, with --record           SIGNOFF PASS (29 checks), setup +53.9 ps, hold +12.2 ps
+G3    68a0724     top 900   early, streams at 500 ps     FAIL: sdc, as the review's case G-3 asks
+G3    910a8c6     lane 900  all, --release, G2 build     SIGNOFF PASS (29 checks), record included
+G4    5b559c6     lane 900  all, with --record           SIGNOFF PASS (28 checks), setup +48.9 ps, hold +11.8 ps
+G4    5b559c6     top 900   all                          FAIL: electrical, slew of the scan enable's net; stopped
+G5    c6a4a8a     top 900   all, with --record           FAIL: levels alone, the lane's GDS merged again
+G5    55e3774     lane 900  all                          SIGNOFF PASS (29 checks) on G5's lane GDS
+G5    55e3774     top 900   power, levels, --record      PASS, power 167.0 mW with the lanes counted
+G5    1f51a1a     lane 900  all, --release, G5 build     SIGNOFF PASS (29 checks), report release=true
+====  ==========  ========  ===========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check
 on the layouts of M2 with global-route estimates from the extraction rules.

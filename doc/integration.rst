@@ -338,11 +338,11 @@ differs from 1.1's only by the SLVT implant layers among its obstructions.
 11.2 Power
 ----------
 
-Power of the workload at TT is 167.1 mW for the whole block and 25.7 mW for
-one lane (runs G3 and G2), against 151.8 mW and 22.9 mW at 800 MHz, and
-leakage is 1.33 mW and 0.79 mW, against 1.30 mW and 0.78 mW. The static drop is 1.25% at the top and 0.98% inside a
-lane, within the 1.8% and 1.2% that the grade gives each level of the 3%
-budget. The bump array and straps are those of section 4.
+Power of the workload at TT is 167.0 mW for the whole block and 25.6 mW
+for one lane (runs G5 and G4), against 151.8 mW and 22.9 mW at 800 MHz.
+Leakage is 1.33 mW and 0.79 mW, against 1.30 mW and 0.78 mW. The static
+drop is 1.24% at the top and 0.98% inside a lane, within the 1.8% and 1.2%
+that the grade gives each level of the 3% budget. The bump array and straps are those of section 4.
 
 11.3 Views
 ----------
@@ -353,6 +353,6 @@ read-back of section 2.1 (``build/grade_900/handoff/readback.rpt``). The
 target ``handoff-1.2`` builds them alone and compares the top's abstract
 with release 1.1's, which it equals. The grade's timing models and
 constraints replace 1.1's, and the lane's views are the grade's own. The
-grade's cells include SLVT (``*_ASAP7_75t_SL``), 2.0% of the lane's and
+grade's cells include SLVT (``*_ASAP7_75t_SL``), 2.2% of the lane's and
 3.4% of the top's, so the chip's flow must read the kit's SLVT libraries
 and layouts as well.

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. release.rst : releases 1.0 and 1.1 of fitzroy
+.. release.rst : releases 1.0 to 1.2 of fitzroy
 .. ==========================================================================
 
 ============================
@@ -209,3 +209,97 @@ correlation own check fails.
 Run V6 ran the ECO's configuration with the release bars (``--release``)
 on V5's build, with its reports in a folder of their own: SIGNOFF PASS, 31
 checks, report ``"release": true``.
+
+6 Release 1.2
+=============
+
+Release 1.2 is release 1.1 at 900 MHz: ``clk_core`` at 1.111 ns and
+``clk_cfg`` at 2.222 ns, with the port budgets of 800 MHz in ps. Its
+function, registers and ``ID`` are those of release 1.1, and its outline,
+notch, pins, bumps and abstract are 1.1's. It is built from the patched
+copy of release 1.1's RTL in ``build/grade_900`` by the same flow, with the
+grade's constraints (``constraints/*_900_func.sdc``), a technology variant
+that admits SLVT, and its settings in ``flow/grade_900/`` (the released
+outline and pins). Releases 1.0 and 1.1 are unchanged: their final DEFs
+are built byte for byte as before (runs/g1_grade_900.rst, section 9), and
+``make`` still rebuilds them. The commits are listed below.
+
+=============  ============  ===========================================================
+Item           Commit        Content
+=============  ============  ===========================================================
+base           ``876ebd5``   release 1.1
+limits         ``b8632a3``   the grade's locked limits
+plan           ``1c84c0d``   section 10 of the plan, before the grade was laid out
+release        ``1f51a1a``   the tree that was built and judged by run V7
+=============  ============  ===========================================================
+
+6.1 What differs
+----------------
+
+The items that differ from release 1.1 are listed below, with the grade's
+figures from its release layout (runs G4, G5 and V7, runs/g1_grade_900.rst).
+
+==================================  ==========================  ==========================
+Item                                Release 1.1                 Release 1.2
+==================================  ==========================  ==========================
+``clk_core``, ``clk_cfg``           1.25 ns, 2.5 ns             1.111 ns, 2.222 ns
+threshold flavours                  LVT, RVT                    LVT, RVT, SLVT
+SLVT share, lane and top            0%, 0%                      2.2%, 3.4%
+setup slack at SS, lane and top     +113.6 ps, +108.3 ps        +48.9 ps, +20.2 ps
+hold slack at FF, lane and top      +9.0 ps, +12.9 ps           +11.8 ps, +9.9 ps
+static drop (limits)                0.88%, 1.18% (1.0%, 2.0%)   0.98%, 1.25% (1.2%, 1.8%)
+power of the workload at TT         22.9 mW, 151.8 mW           25.6 mW, 167.0 mW
+leakage at TT                       0.78 mW, 1.30 mW            0.79 mW, 1.33 mW
+==================================  ==========================  ==========================
+
+6.2 Verdicts
+------------
+
+Run V7 ran ``make signoff`` in a clean clone of the release commit with an
+empty home folder, placed where the locked limits are found, with
+``SIGNOFF_JOBS=12``. It built releases 1.0 and 1.1 and signed them off with
+their own checks, then built the grade at both levels and signed it off
+with its own checks. The verdicts are listed below.
+
+==================================  ========================================================
+Check                               Result in V7
+==================================  ========================================================
+sign-off, lane                      SIGNOFF PASS, 29 checks
+sign-off, top of release 1.0        SIGNOFF PASS, 30 checks
+sign-off, ECO of release 1.1        SIGNOFF PASS, 31 checks
+own checks of release 1.0           pass but the parasitic correlation
+own checks of release 1.1's ECO     pass
+sign-off, lane of the grade         SIGNOFF PASS, 29 checks, the record included
+sign-off, top of the grade          SIGNOFF PASS, 30 checks, the lock, levels and record included
+own checks of the grade             pass but the parasitic correlation (47.7% and 57.7% within 15%)
+==================================  ========================================================
+
+It took 111 minutes. ``make signoff`` ended with ``make signoff: FAIL:
+own-checks signoff-900``, the parasitic correlation of release 1.0 and of
+the grade alone. The
+grade's final DEFs in V7 equal those of runs G4 and G5 byte for byte, and
+the 800 MHz final DEFs equal release 1.1's (runs/g1_grade_900.rst,
+section 9).
+
+The sign-off command's release bars (``--release``) were applied to the
+grade's lane on the working build of the release commit, whose layouts
+equal V7's, with its reports in a folder of its own: SIGNOFF PASS, 29
+checks, report ``"release": true``.
+
+6.3 Views
+---------
+
+``make handoff`` builds the grade's views in ``build/grade_900/handoff/``
+with the files of section 3 and reads each back. The target
+``handoff-1.2`` builds them alone and compares the top's LEF with release
+1.1's. On G5's build every read-back passed (18 checks), the top's LEF
+equalled release 1.1's, and the lane's differed from 1.1's only by the SLVT
+implant layers among its obstructions.
+
+6.4 Open items
+--------------
+
+The open items of release 1.1 stay open. The parasitic correlation misses
+at the grade as well (``correlation_900`` in ``signoff/pending``), and the
+lane's four surviving mutants are those of release 1.0. The design is
+**not signed off**, because the correlation own check fails.

@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ====================================
-G1 to G5: the 900 MHz grade
+G1 to G5 and V7: the 900 MHz grade
 ====================================
 
 The 900 MHz grade is release 1.1's function at ``clk_core`` 1.111 ns and
@@ -199,15 +199,15 @@ power                      22.88 mW        25.62 mW        151.8 mW        167.0
 internal                   20.82 mW        23.40 mW        26.99 mW        30.73 mW
 switching                  1.28 mW         1.43 mW         3.97 mW         4.46 mW
 leakage                    0.782 mW        0.789 mW        1.304 mW        1.326 mW
-static drop (limit)        0.88% (1.0%)    0.98% (1.2%)    1.18% (2.0%)    1.24% (1.8%)
+static drop (limit)        0.88% (1.0%)    0.98% (1.2%)    1.18% (2.0%)    1.25% (1.8%)
 =========================  ==============  ==============  ==============  ==============
 
 Power rose by 12.0% at the lane and 10.0% at the top, against 12.5% for
 the clock: the SRAMs count with the fixed power that the specification
 gives them. Leakage rose by 0.9% at the lane and 1.7% at the top, since the
 macros hold most of it. The 699 SLVT cells of a lane add about 7 uW, and
-the 2,194 of the top about 22 uW. The top's drop is that of G5's whole
-run.
+the 2,194 of the top about 22 uW. The top's drop is that of V7, with the
+lanes counted.
 
 6 Sign-off
 ==========
@@ -252,6 +252,20 @@ the top's power and levels checks again with ``--record``::
 
 Every check of the top has thus passed on G5's layout, in one of the two
 runs.
+
+Run V7 ran ``make signoff`` in a clean clone of the release commit
+``1f51a1a`` (111 minutes). Its grade layouts equal G4's lane and G5's top
+byte for byte, and both grade levels passed in whole runs, the records,
+the levels check and the lock included::
+
+    SIGNOFF PASS lane_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fitzroy_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    figures (top): setup_slack_ns=0.020208 hold_slack_ns=0.009916 power_mw=166.99 ir_drop_pct=1.248
+    make signoff: FAIL: own-checks signoff-900
+
+The two own-check misses are the parasitic correlation at 800 MHz and at
+the grade. The lane, the top and the ECO of release 1.1 passed with 29, 30
+and 31 checks.
 
 The top's three surviving mutants are those of release 1.1
 (``lane_infifo.sv:60``, ``lane_frontend.sv:137``, ``top_assembler.sv:287``),

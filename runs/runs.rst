@@ -148,6 +148,7 @@ G5    c6a4a8a     top 900   all, with --record           FAIL: levels alone, the
 G5    55e3774     lane 900  all                          SIGNOFF PASS (29 checks) on G5's lane GDS
 G5    55e3774     top 900   power, levels, --record      PASS, power 167.0 mW with the lanes counted
 G5    1f51a1a     lane 900  all, --release, G5 build     SIGNOFF PASS (29 checks), report release=true
+V7    1f51a1a     all       make signoff, clean clone    SIGNOFF PASS at all five; own checks fail on correlation
 ====  ==========  ========  ===========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check
@@ -186,5 +187,5 @@ It gave 53.8% (lane) and 50.3% (top) of nets within 15%, against 49.4% and
 * ``release_runs.rst``: V1 to V4, the build and sign-off of release 1.0.
 * ``x1_config_lock_eco.rst``: X1, X2, V5 and V6, the job register lock of
   release 1.1 as an ECO on the released top, and its release runs.
-* ``g1_grade_900.rst``: G1 to G5, the 900 MHz grade of release 1.1, and
-  its release runs.
+* ``g1_grade_900.rst``: G1 to G5 and V7, the 900 MHz grade of release 1.1,
+  and its release runs.

@@ -8,13 +8,14 @@ and a top level with 34 SRAM macros in an L-shaped outline.
 
 ![Routed top level](runs/images/fitzroy_final.png)
 
-The design is **not signed off**. Release 1.2 is the 900 MHz grade of
-release 1.1: the same function, ID, outline, pins, bumps and abstract,
-with clk_core at 1.111 ns and SLVT cells admitted (doc/release.rst,
-section 6). Both of its levels give SIGNOFF PASS in whole runs (G4 at the
-lane, G5 at the top), and its own checks pass but for the parasitic
-correlation, which misses as at 800 MHz. Its figures are in the third
-table below.
+The design is **not signed off**. Release 1.2 is commit `1f51a1a`, the
+900 MHz grade of release 1.1: the same function, ID, outline, pins, bumps
+and abstract, with clk_core at 1.111 ns and SLVT cells admitted
+(doc/release.rst, section 6). `make signoff` from a clean checkout of it
+(run V7, 111 minutes) gave SIGNOFF PASS at all five configurations: the
+lane, the top and the ECO of release 1.1, and the grade's lane and top.
+The own checks pass but for the parasitic correlation, which misses at
+both grades. The grade's figures are in the third table below.
 
 Release 1.1 is commit `876ebd5`
 (doc/release.rst, section 5). It is release 1.0 with one functional ECO on
@@ -91,27 +92,27 @@ from the size of the changed cones before the ECO was run.
 | Sign-off of the ECO with the release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (31 checks) | V6 |
 | Own checks on the ECO'd top | pass | pass: floorplan and scan checks, scan shift of 168 chains, four-state reset check, flat timing (+94.4 ps, +10.5 ps) | V5 |
 
-The 900 MHz grade gave the figures below: the lane in run G4 on commit
-`5b559c6` and the top in run G5 on commit `c6a4a8a`, whose lane is G4's
-byte for byte (runs/g1_grade_900.rst). Its port budgets stay in ps.
+The 900 MHz grade gave the figures below in run V7 on commit `1f51a1a`,
+whose layouts equal those of runs G4 (lane) and G5 (top) byte for byte
+(runs/g1_grade_900.rst). Its port budgets stay in ps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS, 1.111 ns, extracted, 5% OCV, 40 ps uncertainty | 0 or better | lane +48.9 ps, top +20.2 ps | G4, G5 |
-| Hold slack at FF, extracted | 0 or better | lane +11.8 ps, top +9.9 ps | G4, G5 |
-| Flat timing of the whole block at 1.111 ns, both modes, SS and FF | 0 or better | setup +8.8 ps, hold +9.7 ps | G5 |
-| Static IR drop on VDD and VSS, lane and top | 1.2% and 1.8% | lane 0.98%, top 1.24% | G4, G5 |
-| SLVT share of cells, each level | at most 32% | lane 2.2%, top 3.4% | G5 |
-| Power of the workload at TT (leakage) | | lane 25.6 mW (0.79 mW), top 167.0 mW (1.33 mW); 1.1: 22.9 (0.78) and 151.8 (1.30) | G4, G5 |
-| Sign-off DRC and LVS, router markers | no error | none, LVS pass, 0 markers | G4, G5 |
-| Coverage of lines and branches | at least 90% | lane 99.8% and 99.3%, top 99.9% and 99.7% | G4, G5 |
-| Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | lane 27 and 19, top 28 and 19 | G4, G5 |
-| pass1_block_cycles and table_build_cycles | at most 56 and 16,000 | 52 and 3,391 | G5 |
-| Outline, pins and top abstract | those of release 1.1 | lane 11,043.8 um2, top 111,602.3 um2; top LEF equal to 1.1's | G5 |
-| Stage margins | within 30 ps | lane +4.7 ps, top -14.1 ps | G5 |
-| Parasitic correlation, nets over 20 um | mean within 5%, 95% within 15% | mean -1.3% and -0.5%; 47.7% and 57.7% within 15%, short | G5 |
-| Sign-off at both levels | SIGNOFF PASS | lane PASS (28 checks), top PASS on every check (G5 and the rerun of its power and levels checks) | G4, G5 |
-| Own checks at the grade | pass | all pass but the correlation | G5 |
+| Setup slack at SS, 1.111 ns, extracted, 5% OCV, 40 ps uncertainty | 0 or better | lane +48.9 ps, top +20.2 ps | V7 |
+| Hold slack at FF, extracted | 0 or better | lane +11.8 ps, top +9.9 ps | V7 |
+| Flat timing of the whole block at 1.111 ns, both modes, SS and FF | 0 or better | setup +8.8 ps, hold +9.7 ps | V7 |
+| Static IR drop on VDD and VSS, lane and top | 1.2% and 1.8% | lane 0.98%, top 1.25% | V7 |
+| SLVT share of cells, each level | at most 32% | lane 2.2%, top 3.4% | V7 |
+| Power of the workload at TT (leakage) | | lane 25.6 mW (0.79 mW), top 167.0 mW (1.33 mW); 1.1: 22.9 (0.78) and 151.8 (1.30) | V7 |
+| Sign-off DRC and LVS, router markers | no error | none, LVS pass, 0 markers | V7 |
+| Coverage of lines and branches | at least 90% | lane 99.8% and 99.3%, top 99.9% and 99.7% | V7 |
+| Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | lane 27 and 19, top 28 and 19 | V7 |
+| pass1_block_cycles and table_build_cycles | at most 56 and 16,000 | 52 and 3,391 | V7 |
+| Outline, pins and top abstract | those of release 1.1 | lane 11,043.8 um2, top 111,602.3 um2; top LEF equal to 1.1's (`make handoff-1.2`, 18 read-backs pass) | V7; G5 |
+| Stage margins | within 30 ps | lane +4.7 ps, top -14.1 ps | V7 |
+| Parasitic correlation, nets over 20 um | mean within 5%, 95% within 15% | mean -1.3% and -0.5%; 47.7% and 57.7% within 15%, short | V7 |
+| Sign-off at both levels | SIGNOFF PASS | lane PASS (29 checks), top PASS (30 checks), records included | V7 |
+| Own checks at the grade | pass | all pass but the correlation | V7 |
 
 Closed: the specification and review table (doc/), the reference model and
 its cases, the RTL of both levels (frozen), the self-checking testbench with
@@ -176,6 +177,15 @@ at the lane (29 checks), the top (30) and the ECO (31), the own checks of
 the ECO passed, and it ended with `make signoff: FAIL: own-checks`, the
 correlation of release 1.0 alone. `make handoff` on V5's build passed for
 both releases, with all 18 read-backs of each (doc/release.rst, section 5).
+
+Run V7 is `make signoff` in a clean clone of commit `1f51a1a`, release
+1.2, placed where the locked limits are found (111 minutes). It gave
+SIGNOFF PASS at the lane (29 checks), the top (30), the ECO of release 1.1
+(31), the grade's lane (29) and the grade's top (30), the own checks of
+the ECO passed, and it ended with `make signoff: FAIL: own-checks
+signoff-900`, the parasitic correlation of both grades alone. Its 800 MHz
+final DEFs equal release 1.1's byte for byte. The grade's lane passed with
+the release bars on the same layouts (29 checks, report release=true).
 
 ## Building and testing
 

@@ -281,10 +281,11 @@ grade's final DEFs in V7 equal those of runs G4 and G5 byte for byte, and
 the 800 MHz final DEFs equal release 1.1's (runs/g1_grade_900.rst,
 section 9).
 
-The sign-off command's release bars (``--release``) were applied to the
-grade's lane on the working build of the release commit, whose layouts
-equal V7's, with its reports in a folder of its own: SIGNOFF PASS, 29
-checks, report ``"release": true``.
+The sign-off command's release bars (``--release``) were applied to both
+grade levels on the working build of the release commit, whose layouts
+equal V7's, with their reports in folders of their own: the lane SIGNOFF
+PASS with 29 checks and the top SIGNOFF PASS with 30, each report
+``"release": true``.
 
 6.3 Views
 ---------

@@ -265,7 +265,13 @@ the levels check and the lock included::
 
 The two own-check misses are the parasitic correlation at 800 MHz and at
 the grade. The lane, the top and the ECO of release 1.1 passed with 29, 30
-and 31 checks.
+and 31 checks. With the release bars, on the working build of the release
+commit whose layouts equal V7's, both grade levels passed::
+
+    SIGNOFF PASS lane_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fitzroy_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make ci`` passed in a clean clone of ``423cd67`` in 9 minutes.
 
 The top's three surviving mutants are those of release 1.1
 (``lane_infifo.sv:60``, ``lane_frontend.sv:137``, ``top_assembler.sv:287``),

@@ -149,6 +149,7 @@ G5    55e3774     lane 900  all                          SIGNOFF PASS (29 checks
 G5    55e3774     top 900   power, levels, --record      PASS, power 167.0 mW with the lanes counted
 G5    1f51a1a     lane 900  all, --release, G5 build     SIGNOFF PASS (29 checks), report release=true
 V7    1f51a1a     all       make signoff, clean clone    SIGNOFF PASS at all five; own checks fail on correlation
+G5    1f51a1a     top 900   all, --release, G5 build     SIGNOFF PASS (30 checks), report release=true
 ====  ==========  ========  ===========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check

@@ -112,6 +112,7 @@ whose layouts equal those of runs G4 (lane) and G5 (top) byte for byte
 | Stage margins | within 30 ps | lane +4.7 ps, top -14.1 ps | V7 |
 | Parasitic correlation, nets over 20 um | mean within 5%, 95% within 15% | mean -1.3% and -0.5%; 47.7% and 57.7% within 15%, short | V7 |
 | Sign-off at both levels | SIGNOFF PASS | lane PASS (29 checks), top PASS (30 checks), records included | V7 |
+| Sign-off with the release bars (`--release`) | SIGNOFF PASS | lane PASS (29 checks), top PASS (30 checks) | V7's layouts |
 | Own checks at the grade | pass | all pass but the correlation | V7 |
 
 Closed: the specification and review table (doc/), the reference model and
@@ -184,8 +185,9 @@ SIGNOFF PASS at the lane (29 checks), the top (30), the ECO of release 1.1
 (31), the grade's lane (29) and the grade's top (30), the own checks of
 the ECO passed, and it ended with `make signoff: FAIL: own-checks
 signoff-900`, the parasitic correlation of both grades alone. Its 800 MHz
-final DEFs equal release 1.1's byte for byte. The grade's lane passed with
-the release bars on the same layouts (29 checks, report release=true).
+final DEFs equal release 1.1's byte for byte. Both grade levels passed with
+the release bars on the same layouts (lane 29 checks, top 30, each report
+release=true). CI (`make ci`) passed on commit `423cd67` in 9 minutes.
 
 ## Building and testing
 

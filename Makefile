@@ -30,13 +30,19 @@ GRADE_TCL    := $(if $(GRADE),flow/grade_$(GRADE)/lane.tcl flow/grade_$(GRADE)/f
 LANE_SDC     := constraints/lane$(GRADE_SUFFIX)_func.sdc
 FITZROY_SDC  := constraints/fitzroy$(GRADE_SUFFIX)_func.sdc
 
-# A grade takes its pins from the floorplans of the released build in
-# RELEASED_BUILD.
+# A build variant of release 1.1 at 800 MHz, such as the hold-repair
+# recovery, builds in a folder of its own with the 800 MHz constraints and
+# its own flow settings (flow/recovery/).
+VARIANT     ?=
+VARIANT_TCL := $(if $(VARIANT),flow/$(VARIANT)/lane.tcl flow/$(VARIANT)/fitzroy.tcl)
+
+# A grade or variant takes its pins from the floorplans of the released
+# build in RELEASED_BUILD.
 RELEASED_BUILD ?=
 released_pins   = $(if $(RELEASED_BUILD),$(RELEASED_BUILD)/$(1)/floorplan/$(1).def)
 
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
-LIB_TCL     := flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl $(GRADE_TCL)
+LIB_TCL     := flow/lib/setup.tcl flow/lib/scan.tcl flow/lib/report.tcl $(GRADE_TCL) $(VARIANT_TCL)
 TECH        := $(BUILD)/tech/tech.tcl
 LANE_VIEWS  := $(BUILD)/lane/views/lane_SS.lib
 LANE_LIBS   := $(BUILD)/lane/views/lane_SS.lib $(BUILD)/lane/views/lane_FF.lib
@@ -45,6 +51,7 @@ include flow/checks/checks.mk
 include flow/handoff/handoff.mk
 include eco/config_lock/eco.mk
 include flow/grade_900/grade.mk
+include flow/recovery/recovery.mk
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -73,7 +80,7 @@ $(BUILD)/tech/inputs.sha: FORCE
 	$(call stamp,flow/tech/tech.tcl flow/tech/layer_rc.tcl $(FLOW_HOME)/platforms/asap7/config.mk)
 
 $(TECH): $(BUILD)/tech/inputs.sha
-	tclsh flow/tech/tech.tcl $@ $(GRADE)
+	tclsh flow/tech/tech.tcl $@ "$(GRADE)" "$(VARIANT)"
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -280,6 +287,16 @@ $(BUILD)/fitzroy/place/checks.pass: $(BUILD)/fitzroy/place/checks.sha
 	LEVEL=fitzroy $(call layout,flow/checks/check.tcl,$(@D)/check.log) || { cat $(@D)/checks.rpt; exit 1; }
 	cat $(@D)/checks.rpt > $@
 
+# A build variant stitches its chains after the clock tree, so its lane is
+# also checked there.
+$(BUILD)/lane/cts/checks.sha: $(BUILD)/lane/cts/lane.odb FORCE
+	$(call stamp,flow/checks/check.tcl $(LIB_TCL) $(TECH) $(LANE_SDC) $(BUILD)/lane/cts/lane.odb)
+
+$(BUILD)/lane/cts/checks.pass: $(BUILD)/lane/cts/checks.sha
+	rm -f $@
+	LEVEL=lane STAGE=cts $(call layout,flow/checks/check.tcl,$(@D)/check.log) || { cat $(@D)/checks.rpt; exit 1; }
+	cat $(@D)/checks.rpt > $@
+
 # The top's views for chip integration are made the same way, each lane
 # timed by its view of the same corner.
 $(BUILD)/fitzroy/views/inputs.sha: $(BUILD)/fitzroy/final/fitzroy.odb $(LANE_VIEWS) FORCE
@@ -295,7 +312,7 @@ $(BUILD)/fitzroy/views/fitzroy_SS.lib: $(BUILD)/fitzroy/views/inputs.sha
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: synth-lane synth-fitzroy place-lane route-lane final-lane place-fitzroy route-fitzroy final-fitzroy ci-flow equivalence-lane early
+.PHONY: synth-lane synth-fitzroy place-lane route-lane final-lane place-fitzroy route-fitzroy final-fitzroy ci-flow ci-flow-cts equivalence-lane equivalence-lane-final early
 
 synth-lane: $(BUILD)/lane/synth/lane.v
 	@grep -h 'FLOW-040' $(BUILD)/lane/synth/synth.log
@@ -326,8 +343,14 @@ final-fitzroy: $(BUILD)/fitzroy/final/fitzroy.gds
 ci-flow: $(BUILD)/lane/place/checks.pass
 	@cat $<
 
+ci-flow-cts: $(BUILD)/lane/cts/checks.pass
+	@cat $<
+
 equivalence-lane: $(BUILD)/lane/place/lane.odb
 	$(call equivalence,lane,$(BUILD)/lane/place/lane.v,$(BUILD)/lane/synth/stages,$(LANE_RTL),$$(realpath $(BUILD))/lane/equivalence)
+
+equivalence-lane-final: $(BUILD)/lane/final/lane.odb
+	$(call equivalence,lane,$(BUILD)/lane/final/lane.v,$(BUILD)/lane/synth/stages,$(LANE_RTL),$$(realpath $(BUILD))/lane/equivalence_final)
 
 early: $(BUILD)/lane/place/lane.odb $(BUILD)/fitzroy/place/fitzroy.odb
 	signoff run signoff/lane.toml --early $(BUILD)/lane/place/lane.def

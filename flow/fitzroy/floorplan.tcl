@@ -257,8 +257,8 @@ place_pins -hor_layers {M4} -ver_layers {M3} {*}$keep_out
 # name, so that the block drops into the released floorplan around it.
 if {[info exists released_pins]} {
     puts "pins as released: [copy_pin_places $released_pins]"
-} elseif {[info exists tech(grade)]} {
-    error "the grade's floorplan needs RELEASED_BUILD, the released build folder"
+} elseif {[info exists tech(grade)] || [info exists tech(variant)]} {
+    error "the floorplan of a grade or variant needs RELEASED_BUILD, the released build folder"
 }
 
 # --------------------------------------------------------------------------

@@ -22,9 +22,9 @@ GRADE_STAGES := synth-lane place-lane route-lane final-lane synth-fitzroy place-
 # inside the top, and carry the grade's clock periods.
 grade-source: eco-source
 	mkdir -p $(GRADE_BUILD)
-	python3 flow/grade_900/design.py --source designs/lane.json --copy $(ECO_SOURCE) \
+	python3 flow/lib/design.py --source designs/lane.json --copy $(ECO_SOURCE) \
 	    --sdc constraints/lane_900_func.sdc --period clk_core=1.111 --out $(GRADE_BUILD)/lane.json
-	python3 flow/grade_900/design.py --source $(ECO)/design.json --copy $(ECO_SOURCE) \
+	python3 flow/lib/design.py --source $(ECO)/design.json --copy $(ECO_SOURCE) \
 	    --sdc constraints/fitzroy_900_func.sdc --period clk_core=1.111 --period clk_cfg=2.222 \
 	    --out $(GRADE_BUILD)/design.json
 

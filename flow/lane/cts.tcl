@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/lib/setup.tcl
+source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source tools/layout_hooks.tcl
 
@@ -169,6 +170,24 @@ read_sdc [constraints_file lane func]
 set_propagated_clock [all_clocks]
 
 # --------------------------------------------------------------------------
+# Scan chains by clock leaf
+# --------------------------------------------------------------------------
+
+# A build variant's settings may have the chains stitched again on the
+# built tree, ahead of hold repair, so that hops stay within a clock leaf.
+set restitched {}
+if {[info exists chain_order] && $chain_order eq "clock_leaf"} {
+    estimate_parasitics -placement
+    foreach {clock first last} {clk_core 0 31} {
+        set chains {}
+        for {set chain $first} {$chain <= $last} {incr chain} {
+            lappend chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+        }
+        lappend restitched $clock {*}[restitch_by_clock_leaf $clock $chains 300]
+    }
+}
+
+# --------------------------------------------------------------------------
 # Repair
 # --------------------------------------------------------------------------
 
@@ -246,6 +265,12 @@ foreach corner {slow fast} {
     puts $summary [format "%-28s %.1f" hold_worst_slack_ps_$corner [worst_slack -min -corner $corner]]
 }
 puts $summary [format "%-28s %s" hold_margin_ps $tech(hold_margin,cts)]
+foreach {clock lengths hop_length crossings} $restitched {
+    puts $summary [format "%-28s %d" ${clock}_chains [llength $lengths]]
+    puts $summary [format "%-28s %d" ${clock}_longest_chain [tcl::mathfunc::max {*}$lengths]]
+    puts $summary [format "%-28s %d" ${clock}_leaf_crossings $crossings]
+    puts $summary [format "%-28s %.0f" ${clock}_scan_hops_um $hop_length]
+}
 close $summary
 report_clock_skew -digits 1 > $build/lane/cts/skew.rpt
 report_clock_skew -hold -digits 1 >> $build/lane/cts/skew.rpt

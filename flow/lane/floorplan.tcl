@@ -46,9 +46,10 @@ set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 set width  [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
 
-# A grade keeps the released outline, which its settings give, since the
-# top's floorplan and the chip's are built round it.
-grade_settings lane
+# A grade or a build variant keeps the released outline, which its
+# settings give, since the top's floorplan and the chip's are built round
+# it.
+level_settings lane
 if {[info exists lane_outline]} {
     lassign $lane_outline width height
 }
@@ -131,8 +132,8 @@ place_pins -hor_layers M4 -ver_layers M5
 # name, so that the block drops into the released floorplan around it.
 if {[info exists released_pins]} {
     puts "pins as released: [copy_pin_places $released_pins]"
-} elseif {[info exists tech(grade)]} {
-    error "the grade's floorplan needs RELEASED_BUILD, the released build folder"
+} elseif {[info exists tech(grade)] || [info exists tech(variant)]} {
+    error "the floorplan of a grade or variant needs RELEASED_BUILD, the released build folder"
 }
 
 # --------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# design.py : design file of a clock grade
+# design.py : design file of a grade or build variant
 # ==========================================================================
 
 import argparse
@@ -9,10 +9,10 @@ import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write a design file for a clock grade of release 1.1.")
+    parser = argparse.ArgumentParser(description="Write a design file for a grade or build variant of release 1.1.")
     parser.add_argument("--source", required=True, help="the 800 MHz design file")
     parser.add_argument("--copy", required=True, help="folder of the patched copy of rtl/ and tb/")
-    parser.add_argument("--sdc", required=True, help="the grade's function-mode constraints")
+    parser.add_argument("--sdc", required=True, help="the function-mode constraints")
     parser.add_argument("--period", action="append", default=[], help="CLOCK=NS")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
@@ -27,7 +27,7 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 
-    # Clock periods of the grade
+    # Clock periods
     periods = dict(item.split("=", 1) for item in options.period)
     for clock in design["clocks"]:
         if clock["port"] not in periods:

@@ -244,3 +244,345 @@ proc trace_chain {scan_out} {
     }
     return [list [lreverse $flops] ""]
 }
+
+# --------------------------------------------------------------------------
+# Stitching by clock leaf
+# --------------------------------------------------------------------------
+
+# The flops of the chain that ends at a scan output port, and the repeaters
+# that repair put between them, as {flops repeaters}.
+proc chain_cells {scan_out} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $scan_out] getNet]
+    set flops {}
+    set repeaters {}
+    set limit [llength [$block getInsts]]
+    while {$net ne "NULL" && [llength $flops] + [llength $repeaters] < $limit} {
+        set from_port 0
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                set from_port 1
+            }
+        }
+        if {$from_port} {
+            break
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            lappend flops $inst
+            set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            lappend repeaters $inst
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "chain of $scan_out passes through [$inst getName] ($master)"
+        }
+    }
+    return [list [lreverse $flops] $repeaters]
+}
+
+# The net behind a scan input port, past the buffers that are kept at the
+# port.
+proc chain_head {scan_in} {
+    set net [input_net [[ord::get_db_block] findBTerm $scan_in]]
+    while {1} {
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $net
+}
+
+# The pin that a chain's last flop drives: the scan output port, or the
+# input of the buffer that is kept ahead of it.
+proc chain_tail {scan_out} {
+    set port [[ord::get_db_block] findBTerm $scan_out]
+    set net [$port getNet]
+    set sink $port
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![$driver isDoNotTouch] || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set sink [$driver findITerm A]
+        set net [$sink getNet]
+    }
+    return $sink
+}
+
+# A kept buffer at a port is taken off and put on again with its
+# dont_touch lifted for the moment.
+proc detach_sink {sink} {
+    if {[string match *dbITerm* $sink]} {
+        set inst [$sink getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $sink disconnect
+        $inst setDoNotTouch $kept
+    } else {
+        $sink disconnect
+    }
+}
+
+proc attach_sink {sink net} {
+    if {[string match *dbITerm* $sink]} {
+        set inst [$sink getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $sink connect $net
+        $inst setDoNotTouch $kept
+    } else {
+        $sink connect $net
+    }
+}
+
+proc early_clock_arrival {inst} {
+    set name [string map {[ \\[ ] \\]} [$inst getName]]
+    get_property [get_pins $name/CLK] arrival_min_rise
+}
+
+# Orders the flops of a chain leaf by leaf, from the nearest flop on, each
+# next flop the nearest that is left.
+proc nearest_path {flops x y} {
+    set left {}
+    foreach inst $flops {
+        lappend left [list {*}[inst_position $inst] $inst]
+    }
+    set order {}
+    while {[llength $left]} {
+        set best 0
+        set distance ""
+        set index 0
+        foreach entry $left {
+            lassign $entry px py
+            set d [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance eq "" || $d < $distance} {
+                set distance $d
+                set best $index
+            }
+            incr index
+        }
+        lassign [lindex $left $best] x y inst
+        lappend order $inst
+        set left [lreplace $left $best $best]
+    }
+    return $order
+}
+
+# Stitches the scan flops of one clock domain again once the clock tree is
+# built, on the same port pairs, and returns the lengths of the chains and
+# the scan wire, as {lengths hop_length_um crossings}.
+#
+# The flops are cut into one band per chain along the edge that holds the
+# ports, as at placement, but whole clock leaves go to a band where the
+# lengths allow. Inside a chain the flops of one leaf follow each other, and
+# the leaves follow in falling order of their early clock arrival at the
+# fast corner, so that each hop between leaves is launched no earlier than
+# it is captured. The chain's latest leaf therefore meets the scan input
+# port, whose minimum input delay counts from the mean arrival.
+#
+# The old chains are taken apart first: every SI pin is freed, and the
+# repeaters that repair put on the chains go once they drive nothing. Kept
+# buffers at the ports stay. The stage stops on a chain over the longest
+# allowed and on a flop of another clock domain.
+proc restitch_by_clock_leaf {domain chains longest} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Flops of the old chains
+    set flops {}
+    set repeaters {}
+    foreach pair $chains {
+        lassign [chain_cells [lindex $pair 1]] members buffers
+        lappend flops {*}$members
+        lappend repeaters {*}$buffers
+    }
+    foreach inst $flops {
+        set root [clock_root [$inst findITerm CLK]]
+        if {$root ne $domain} {
+            error "scan flop [$inst getName] on $root lies in a chain of $domain"
+        }
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [clock_root [$inst findITerm CLK]] eq $domain} {
+            incr count
+        }
+    }
+    if {$count != [llength [lsort -unique $flops]] || $count != [llength $flops]} {
+        error "$domain has $count scan flops, its chains hold [llength $flops]"
+    }
+    if {$count > $longest * [llength $chains]} {
+        error "$count flops on $domain need more than [llength $chains] chains of $longest"
+    }
+
+    # Ports in order along their edge, as the first stitching took them
+    set first [lindex $chains 0 0]
+    lassign [port_position [$block findBTerm $first]] x y
+    set die [$block getDieArea]
+    set west  [expr {$x - [$die xMin]}]
+    set east  [expr {[$die xMax] - $x}]
+    set south [expr {$y - [$die yMin]}]
+    set north [expr {[$die yMax] - $y}]
+    set upright [expr {min($west, $east) < min($south, $north)}]
+    set along [expr {$upright ? 1 : 0}]
+    set ranked {}
+    foreach pair $chains {
+        lappend ranked [list [lindex [port_position [$block findBTerm [lindex $pair 0]]] $along] $pair]
+    }
+    set chains [lmap entry [lsort -real -index 0 $ranked] { lindex $entry 1 }]
+
+    # Chain ends before the old chains are taken apart
+    set ends {}
+    foreach pair $chains {
+        lassign $pair scan_in scan_out
+        lappend ends [list [chain_head $scan_in] [chain_tail $scan_out]]
+    }
+
+    # Old chains apart
+    foreach inst $flops {
+        [$inst findITerm SI] disconnect
+    }
+    foreach end $ends {
+        set sink [lindex $end 1]
+        set net [$sink getNet]
+        detach_sink $sink
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    set removed 0
+    set dead 1
+    while {$dead} {
+        set dead 0
+        set kept {}
+        foreach inst $repeaters {
+            set output [[$inst findITerm Y] getNet]
+            if {[$inst isDoNotTouch] || ($output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]]))} {
+                lappend kept $inst
+                continue
+            }
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            if {$input ne "NULL" && [llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
+                odb::dbNet_destroy $input
+            }
+            incr removed
+            set dead 1
+        }
+        set repeaters $kept
+    }
+
+    # Leaves and their early arrival at the fast corner
+    set leaf_of [dict create]
+    set members [dict create]
+    set arrival [dict create]
+    foreach inst $flops {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        dict set leaf_of $inst $leaf
+        dict lappend members $leaf $inst
+        dict set arrival $inst [early_clock_arrival $inst]
+    }
+    set leaves {}
+    dict for {leaf insts} $members {
+        set position 0.0
+        set time 0.0
+        foreach inst $insts {
+            set position [expr {$position + [lindex [inst_position $inst] $along]}]
+            set time [expr {$time + [dict get $arrival $inst]}]
+        }
+        set size [llength $insts]
+        lappend leaves [list [expr {$position / $size}] [expr {$time / $size}] $leaf]
+    }
+
+    # Bands of whole leaves in port order, a leaf cut only where a band
+    # would else run over its share
+    set sequence {}
+    foreach entry [lsort -real -index 0 $leaves] {
+        set leaf [lindex $entry 2]
+        set insts [lsort -real -index 0 [lmap inst [dict get $members $leaf] { list [lindex [inst_position $inst] $along] $inst }]]
+        lappend sequence {*}[lmap item $insts { lindex $item 1 }]
+    }
+    set bands [llength $chains]
+    set lengths {}
+    set hop_length 0
+    set crossings 0
+    for {set band 0} {$band < $bands} {incr band} {
+        set from [expr {$band * $count / $bands}]
+        set to   [expr {($band + 1) * $count / $bands - 1}]
+        set group [lrange $sequence $from $to]
+
+        # Leaves of the band, latest first
+        set band_leaves [dict create]
+        foreach inst $group {
+            dict lappend band_leaves [dict get $leaf_of $inst] $inst
+        }
+        set timed {}
+        dict for {leaf insts} $band_leaves {
+            set time 0.0
+            foreach inst $insts {
+                set time [expr {$time + [dict get $arrival $inst]}]
+            }
+            lappend timed [list [expr {$time / [llength $insts]}] $insts]
+        }
+        lassign [lindex $chains $band] scan_in scan_out
+        lassign [port_position [$block findBTerm $scan_in]] x y
+        set order {}
+        foreach entry [lsort -real -decreasing -index 0 $timed] {
+            set path [nearest_path [lindex $entry 1] $x $y]
+            lappend order {*}$path
+            lassign [inst_position [lindex $path end]] x y
+            incr crossings
+        }
+        incr crossings -1
+
+        if {[llength $order] > 1 && [string match *stage1_n* [[lindex $order end] getName]]} {
+            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+        }
+        if {[llength $order] > $longest} {
+            error "chain of $scan_in would hold [llength $order] flops, over $longest"
+        }
+
+        # Stitching, with the hop lengths from port to port
+        lassign [lindex $ends $band] net sink
+        lassign [port_position [$block findBTerm $scan_in]] x y
+        foreach inst $order {
+            [$inst findITerm SI] connect $net
+            set net [output_net $inst]
+            lassign [inst_position $inst] next_x next_y
+            set hop_length [expr {$hop_length + abs($next_x - $x) + abs($next_y - $y)}]
+            set x $next_x
+            set y $next_y
+        }
+        lassign [port_position [$block findBTerm $scan_out]] next_x next_y
+        set hop_length [expr {$hop_length + abs($next_x - $x) + abs($next_y - $y)}]
+        attach_sink $sink $net
+        lappend lengths [llength $order]
+    }
+    puts "restitched $domain: [llength $lengths] chains, $crossings hops between leaves, $removed repeaters taken out"
+    return [list $lengths [expr {$hop_length / double($dbu)}] $crossings]
+}

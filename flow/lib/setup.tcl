@@ -20,11 +20,16 @@ proc constraints_file {level mode} {
     return constraints/${level}_$mode.sdc
 }
 
-# A grade's settings of a level override the technology set-up's.
-proc grade_settings {level} {
+# A grade's or a build variant's settings of a level override the
+# technology set-up's. The hold-repair recovery is such a variant of
+# release 1.1 at 800 MHz.
+proc level_settings {level} {
     global tech
     if {[info exists tech(grade)]} {
         uplevel #0 [list source flow/grade_$tech(grade)/$level.tcl]
+    }
+    if {[info exists tech(variant)]} {
+        uplevel #0 [list source flow/$tech(variant)/$level.tcl]
     }
 }
 
@@ -54,7 +59,7 @@ proc read_libs {corner {block_libs {}}} {
 
 proc set_wires {level} {
     global tech
-    grade_settings $level
+    level_settings $level
     foreach {layer values} $tech(layer_rc) {
         lassign $values resistance capacitance
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance

@@ -4,6 +4,7 @@
 
 set output   [lindex $argv 0]
 set grade    [lindex $argv 1]
+set variant  [lindex $argv 2]
 set platform $env(FLOW_HOME)/platforms/asap7
 set libdir   $platform/lib/NLDM
 
@@ -20,6 +21,9 @@ if {$grade eq "900"} {
     lappend flavours SL
 } elseif {$grade ne ""} {
     error "no clock grade $grade"
+}
+if {$variant ni {"" recovery}} {
+    error "no build variant $variant"
 }
 set corners  {SS TT FF}
 set families {INVBUF SIMPLE AO OA SEQ}
@@ -327,6 +331,9 @@ setting hold_margin,eco 2
 
 if {$grade ne ""} {
     setting grade $grade
+}
+if {$variant ne ""} {
+    setting variant $variant
 }
 
 file mkdir [file dirname $output]

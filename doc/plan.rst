@@ -882,3 +882,182 @@ function, except rd_rdata      337.3      650.6     690 / 381        43.7       
 rd_rdata                       215.4      770.1     810 / 261        45.6        39.9
 scan_in, scan_out              260.8      757.4     780 / 291        30.2        22.6
 =============================  =========  ========  ===============  ==========  =========
+
+11 Hold-repair recovery
+=======================
+
+Release 1.3 builds release 1.1's function at 800 MHz with its constraints,
+limits, technology set-up, outline, pins and bumps, and recovers the hold
+buffers that pay for the order of the flow rather than for the function.
+The figures of this section come from release 1.1's final databases
+(``make hold-buffers-released``) and from its post-tree databases, timed at
+FF with placement parasitics (``make recovery-estimate``).
+
+11.1 Hold buffers of release 1.1
+--------------------------------
+
+Hold repair names its cells ``hold<n>``, and each chain of them is followed
+to the pin that ends it. The table below gives the count by class.
+
+===========================  =======  =======
+Class (end of the chain)     Lane     Top
+===========================  =======  =======
+scan SI pins                 3,260    2,289
+register D pins              1,781    3,755
+SRAM inputs                  283      909
+lane inputs                  0        25
+output ports                 0        116
+other logic                  283      583
+total                        5,607    7,677
+===========================  =======  =======
+
+A chain that ends on pins of several classes counts once, under the first
+(214 in the lane, 55 at the top). The whole block holds 4 x 5,607 + 7,677 =
+30,105 hold buffers. Every SI pin is also traced back to the flop or port
+that feeds it, and the hops are split by the clock leaf nets of the two
+flops, as below.
+
+===========================  =====================  =====================
+SI hops (buffered, buffers)  Lane                   Top
+===========================  =====================  =====================
+within one leaf              3,585 (8, 8)           6,220 (20, 27)
+to another leaf              4,142 (3,099, 3,301)   4,133 (1,476, 2,084)
+from a scan input port       32 (32, 127)           40 (38, 214)
+clock leaf nets              294                    352
+scan hop length              15.1 mm                41.7 mm
+===========================  =====================  =====================
+
+11.2 Paths behind the classes
+-----------------------------
+
+The worst path of each class at FF, before hold repair, is listed below in
+ps. Launch and capture are the early and late clock arrivals at the two
+flops, data is the delay from the launch clock pin (or the port) to the
+endpoint, and the requirement is the library hold time plus the 10 ps
+uncertainty less the reconvergence credit of the shared clock path.
+
+==============================  ======  =======  =====  ===========  =====
+Path                            Launch  Capture  Data   Requirement  Slack
+==============================  ======  =======  =====  ===========  =====
+lane, hop to another leaf       104.1   132.5    29.2   11.3         -10.5
+lane, scan input port           108.1   133.1    1.5    19.6         -43.0
+lane, input port register       108.1   120.6    0.9    17.4         -28.9
+top, hop to another leaf        205.4   250.9    40.1   10.8         -16.2
+top, scan input port            211.2   251.3    6.4    18.6         -52.4
+top, coefficient input register 211.2   248.0    1.9    14.5         -49.4
+==============================  ======  =======  =====  ===========  =====
+
+A hop within one leaf shares its clock path up to the leaf buffer, so the
+reconvergence credit returns nearly all of the early and late spread, and
+the flop's own clock to output (29 ps at FF) covers the hold time and the
+uncertainty. A hop between leaves keeps the spread of the paths that the
+two flops don't share (28 ps in the lane's example), because the chains
+are stitched by location at placement, before the tree exists. Ports count
+their delays from the mean early register arrival (the reference register),
+with a minimum of 0 ps, while the capturing flop is timed at its late
+arrival, so each port register pays the spread between the two and its
+hold requirement.
+
+11.3 Chains by clock leaf
+-------------------------
+
+The chains are stitched again once the tree is built and before hold
+repair, by ``restitch_by_clock_leaf`` in flow/lib/scan.tcl, which the
+recovery's settings switch on. The ports, the 32 lane chains and the top's
+40, one clock domain each, the 300-flop limit and the rule that no chain
+ends on the first stage of a reset synchronizer are kept, and the stage
+stops with an error on a chain over 300 flops or on a flop of another
+domain.
+
+1. The old chains are traced from their scan outputs, every SI pin is
+   freed, and the repeaters that repair put on the chains go once they
+   drive nothing. The buffers kept at the top's scan ports stay.
+2. The flops of a domain are cut into one band per chain along the edge
+   that holds the ports, in the ports' order, as at placement, with whole
+   clock leaves taken in the order of their centre. A leaf is cut only
+   where a band would run over its share.
+3. Inside a chain the flops of one leaf follow each other on a
+   nearest-neighbour path, and the leaves follow in falling order of their
+   early arrival at FF, so that each hop between leaves is launched no
+   earlier than it is captured.
+
+The chain's latest leaf therefore meets the scan input port. Turning the
+chain back at its earliest leaf would move the same spread from the port
+hop to one hop inside the chain, and a lockup latch at the port would
+close at the same rising edge as the flop that it protects, so the port
+hop keeps its buffers. The estimate takes release 1.1's post-tree
+databases, removes their hold buffers, stitches the chains both ways and
+repairs hold to the global-route margin of 15 ps at FF.
+
+======================================  ========  ===========  =========  ===========
+Trial on release 1.1's tree             Lane old  Lane by leaf  Top old    Top by leaf
+======================================  ========  ===========  =========  ===========
+hops between leaves                     4,142     291          4,133      350
+of them short of the margin             3,078     64           1,210      24
+their deficit (ps)                      16,798    184          9,032      164
+scan port hops short (deficit, ps)      32 (1,963)  32 (1,407)  38 (2,077)  18 (435)
+hold buffers of the trial               4,670     1,822        3,774      2,375
+======================================  ========  ===========  =========  ===========
+
+The trial removes 2,848 hold buffers in the lane and 1,399 at the top. On
+release 1.1's final counts that gives the estimate of the recovery: 2,759
+in the lane, 6,278 at the top and 4 x 2,759 + 6,278 = 17,314 for the whole
+block. The hops between leaves that stay short miss by 3 ps on average,
+less than the 10 ps uncertainty and the derate on their unshared clock
+paths, and take about one buffer each.
+
+11.4 Classes that stay
+----------------------
+
+The other classes are left as released in the first run, each with the
+cause that its paths show.
+
+- Input port registers (784 buffers in the lane, ``rd_rdata_q``,
+  ``cfg_*_q`` and ``input_entry``, and the top's ``u_hub.u_dealer`` entries
+  and ``u_parser`` queue from the coefficient and bit-stream ports). The
+  minimum input delay of 0 ps counts from the early reference arrival, and
+  the port register's late arrival, hold time and uncertainty stand against
+  it. A larger lane budget would move these buffers into the top, whose
+  registers launch at the mean arrival with 20 to 30 ps of clock to output.
+  Clocking the port registers earlier, within the 30 ps that the port skew
+  check allows, is the second fix if the goals are missed. It costs the
+  paths that those registers launch the same lead.
+- Register D pins behind logic in the lane (``u_encode``, 886 buffers) and
+  at the top (``u_hub.u_crossbar``, ``u_control``, ``u_hub.u_reader``, the
+  lane pipeline stages ``g_pipe``). These are short register-to-register
+  paths between leaves of different depth, such as the ``clk_cfg`` job
+  registers into ``u_control``, whose tree is delayed to within 10 ps of
+  ``clk_core``'s mean at SS and is then early at FF.
+- SRAM inputs. The SRAMs hold their inputs 50 ps after the clock, which the
+  70 ps lead of their clock at the top already covers for most pins.
+
+11.5 Scan wire and shift mode
+-----------------------------
+
+The new chains visit about ten leaves each at both levels,
+where the old ones ran along their bands. The trial's scan hops add up to
+27.9 mm in the lane (15.1 mm released) and 49.1 mm at the top (41.7 mm).
+A scan hop is a flop's QN net, so the added wire is spread over some 8,000
+lane nets and 10,000 top nets, 1.6 um and 0.7 um each on average. The
+lane's wire rises from 167 mm to about 180 mm, which the routing reserve
+of section 8 takes. Shift mode has the same uncertainty and corners, so
+its hold at FF is that of function mode on the same hops, and the flat
+timing check runs both modes.
+
+11.6 Goals
+----------
+
+The goals of the two configurations are the estimate of section 11.3, which
+lies below the specification's 2,800, 6,400 and 17,600 hold buffers. Placed
+cells may be at most release 1.1's less the removed hold buffers, and the
+workload's power and leakage at TT must lie below release 1.1's.
+
+======================  ==================  ==================
+Goal                    Lane                Top
+======================  ==================  ==================
+hold buffers            2,759               6,278
+hold buffers, block     17,314              17,314
+placed cells            28,907 (31,755)     63,499 (64,898)
+workload power at TT    below 22.88 mW      below 151.8 mW
+leakage at TT           below 0.782 mW      below 1.304 mW
+======================  ==================  ==================

@@ -234,6 +234,43 @@ proc pin_arrival {pin corner} {
     expr {($early + $late) / 2}
 }
 
+# The earliest clock arrival of the registers that drive an SRAM's inputs
+# through buffers and inverters
+proc launch_arrival {macro corner} {
+    set earliest ""
+    foreach term [$macro getITerms] {
+        if {![$term isInputSignal] || [[$term getMTerm] getName] eq "clk" || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set net [$term getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {[string match *DF* $master]} {
+                set name [string map {[ \\[ ] \\]} [$driver getName]]
+                set arrival [pin_arrival [get_pins $name/CLK] $corner]
+                if {$earliest eq "" || $arrival < $earliest} {
+                    set earliest $arrival
+                }
+                break
+            }
+            if {![regexp {^(BUF|INV)} $master]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return $earliest
+}
+
 proc tree_driver {net} {
     global tech
     foreach term [$net getITerms] {
@@ -266,6 +303,17 @@ foreach entry $sram_pins {
     lassign $nearest buffer parent
     set leaf_arrival [pin_arrival [$buffer getName]/Y slow]
 
+    # A build variant may count the lead from the earliest register that
+    # launches the SRAM's inputs, which can lie on a gated leaf earlier
+    # than the nearest register leaf.
+    if {[info exists sram_lead_reference] && $sram_lead_reference eq "launch"} {
+        set launch [launch_arrival $macro slow]
+        if {$launch ne "" && $launch < $leaf_arrival} {
+            puts [format "%s: inputs launched %.1f ps ahead of %s at SS" [$macro getName] [expr {$leaf_arrival - $launch}] [$buffer getName]]
+            set leaf_arrival $launch
+        }
+    }
+
     # Up the tree while the net is later than the lead allows, counting
     # some 15 ps for the SRAM's own buffer
     set net $parent
@@ -293,6 +341,31 @@ foreach entry $sram_pins {
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins "[$macro getName]/clk"] \
         -location [list $place_x [expr {$y / double($dbu)}]] -buffer_name clkbuf_sram -net_name clknet_sram
     estimate_parasitics -placement
+
+    # A build variant may check the lead that the SRAM gets. The wire from
+    # the chosen net to the buffer beside the macro can take far more than
+    # the 15 ps allowed above, so the buffer's input moves up the tree, a
+    # net at a time, until the lead is met or the net has no tree driver.
+    if {[info exists sram_lead_check] && $sram_lead_check} {
+        set sram_buffer [[lindex [lmap term [[[$macro findITerm clk] getNet] getITerms] {
+            expr {[$term isOutputSignal] ? $term : [continue]}
+        }] 0] getInst]
+        while {$leaf_arrival - [pin_arrival [$macro getName]/clk slow] < $sram_lead} {
+            set driver [tree_driver $net]
+            if {$driver eq ""} {
+                break
+            }
+            set input [[$driver findITerm A] getNet]
+            if {[tree_driver $input] eq "" && ![llength [$input getBTerms]]} {
+                break
+            }
+            set term [$sram_buffer findITerm A]
+            $term disconnect
+            $term connect $input
+            set net $input
+            estimate_parasitics -placement
+        }
+    }
     puts [format "%s on %s, %.1f ps ahead of %s at SS" [$macro getName] [$net getName] \
         [expr {$leaf_arrival - [pin_arrival [$macro getName]/clk slow]}] [$buffer getName]]
 }

@@ -366,15 +366,15 @@ early: $(BUILD)/lane/place/lane.odb $(BUILD)/fitzroy/place/fitzroy.odb
 # level's constraints: the lane on its placed DEF, the top on its netlist.
 # The top's run reads the lane's views, which come from the routed lane.
 # The bench of release 1.1's ECO runs on its patched copy of the RTL and
-# bench, and the 900 MHz grade is held to its own limits. The patched copy
-# and the lane's floorplan, whose pins the grade keeps, are made first, and
-# then the three bench runs and both layout runs go side by side, each on
-# its own cores.
+# bench, and the 900 MHz grade and the hold-repair recovery are held to
+# their own limits, the recovery's lane through its new chains. The patched
+# copy and the lane's floorplan, whose pins both keep, are made first, and
+# then the three bench runs and the three layout runs go side by side.
 .PHONY: ci ci-bench-lane ci-bench-fitzroy ci-bench-config-lock ci-layout ci-early
 
 ci:
-	$(MAKE) grade-source $(BUILD)/lane/floorplan/lane.odb
-	$(MAKE) -j 5 ci-bench-lane ci-bench-fitzroy ci-bench-config-lock ci-layout ci-900-checks
+	$(MAKE) grade-source recovery-source $(BUILD)/lane/floorplan/lane.odb
+	$(MAKE) -j 6 ci-bench-lane ci-bench-fitzroy ci-bench-config-lock ci-layout ci-900-checks ci-recovery-checks
 
 ci-bench-lane:
 	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants
@@ -405,7 +405,7 @@ ci-early: $(BUILD)/lane/place/lane.odb $(BUILD)/lane/views/lane_SS.lib $(BUILD)/
 # reads the lane's. The project's own checks follow on the final netlists
 # and databases. The ECO of release 1.1 is then built on the top's final
 # database and signed off with its own checks, and then the 900 MHz grade
-# at both levels with its own. Every step runs even when an earlier one
+# and the hold-repair recovery at both levels with their own. Every step runs even when an earlier one
 # failed, and the target fails if any did, naming them.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS   := ci-flow $(BUILD)/fitzroy/place/checks.pass xprop own-checks
@@ -427,6 +427,7 @@ signoff:
 	    failed="$$failed eco-final"; \
 	fi; \
 	$(MAKE) signoff-900 || failed="$$failed signoff-900"; \
+	$(MAKE) signoff-recovery || failed="$$failed signoff-recovery"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 

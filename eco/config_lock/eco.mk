@@ -168,6 +168,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-1.0 || failed="$$failed handoff-1.0"; \
 	$(MAKE) --no-print-directory eco-handoff || failed="$$failed eco-handoff"; \
 	$(MAKE) --no-print-directory handoff-1.2 || failed="$$failed handoff-1.2"; \
+	$(MAKE) --no-print-directory handoff-1.3 || failed="$$failed handoff-1.3"; \
 	if [ -n "$$failed" ]; then echo "handoff: FAIL:$$failed"; exit 1; fi; \
 	echo "handoff: PASS"
 

@@ -182,3 +182,77 @@ before it was implemented, in the same way. The findings are listed below.
      - CI runs the sign-off command's early check at both grade levels and
        the equivalence proof of the grade's placed lane.
      - ``ci-900-checks`` in ``make ci``, on every landing
+
+3 Hold-repair recovery
+======================
+
+The recovery's plan (section 11 of the plan) was reviewed against its
+budgets before its first layout. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - The top's goal is out of reach of its own census. With a first census
+       that classified only 7,844 of the 10,393 scan hops (1,639 buffers
+       between leaves), removing every such buffer leaves the top at 6,038,
+       over a goal of 6,000 before any new crossing costs a buffer.
+     - serious
+     - The census follows each SI pin through repeaters too, so all 10,393
+       hops are classified (2,084 buffers between leaves, 214 on the 40
+       scan input hops). The goals are 2,800, 6,400 and 17,600, counted on
+       release 1.1's final databases by the same script, and the plan's
+       estimate where lower.
+     - ``hold-buffers-recovery`` at both levels and for the block, against
+       ``hold-buffers-released``
+   * - H-2
+     - A larger lane minimum input delay moves the buffers into the top. At
+       50 ps the lane's 784 port-register buffers go, but a top register
+       launches about 20 ps after its clock and crosses a short channel, so
+       the top's repair adds about two buffers on each of 4 x 266 paths
+       (about 2,100 cells) and flat hold passes because of them.
+     - serious
+     - The lane's budgets stay as released. A changed budget would be derived
+       from the earliest arrival at the lane pins over all four instances at
+       FF with OCV, before the top's hold repair, and judged on the block's
+       count.
+     - The block count, and flat hold at FF in both modes
+       (``flat-timing-recovery``)
+   * - H-3
+     - A launching leaf no earlier than the capturing one still needs a
+       buffer. Neighbouring leaves of a sorted chain have nearly equal
+       arrivals, so the 10 ps uncertainty and the derate on the two unshared
+       clock paths still fail.
+     - minor
+     - Leaves follow in falling order of early arrival at FF, and the
+       estimate counts a buffer for each hop between leaves that stays
+       short (64 of 291 in the lane's trial, 3 ps each on average).
+     - The hold buffers on hops between leaves before and after, in the
+       recovery's run record
+   * - H-4
+     - The order cannot hold at both ends of a chain. Both scan ports count
+       from the mean arrival with a minimum of 0 ps, so a chain sorted
+       latest leaf first starts on a late leaf, whose scan input hop needs
+       buffers, and ends on an early one.
+     - minor
+     - The estimate counts the port hops. Turning the chain back at its
+       earliest leaf moves the same spread to a hop inside the chain, and a
+       lockup latch at the port closes on the same edge as the flop behind
+       it, so the port hop keeps its buffers.
+     - The hold buffers on the scan port hops in the recovery's run record
+   * - H-5
+     - CI never sees the new chains. They are made after the clock tree,
+       while CI's scan check and early runs read placed or synthesized
+       data, so a chain of 301 flops, or one mixing ``clk_cfg`` and
+       ``clk_core`` leaves, lands with CI green.
+     - minor
+     - The stitching stage stops with an error on either, and CI takes the
+       recovery's lane through the tree and the new chains with the
+       floorplan and scan checks on that database.
+     - ``ci-recovery-checks`` in ``make ci``, on every landing

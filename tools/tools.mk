@@ -85,3 +85,39 @@ define equivalence
 	} > $$folder/job.yaml && \
 	cd $$folder && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status; }
 endef
+
+# $(call equivalence_top,NETLIST,STAGES,SOURCES,FOLDER)
+#
+# The top's netlist against its RTL, with the lanes as boxes compared at
+# their pins. Both clocks are listed, so the control rule is off, and both
+# resets are held for four cycles. scan_en and test_mode are held at 0.
+define equivalence_top
+	folder=$(4); rm -rf $$folder && mkdir -p $$folder/in && \
+	libs=$$(echo 'source $(BUILD)/tech/tech.tcl; puts [concat $$tech(cells,SS) $$tech(macro_libs)]' | tclsh) && \
+	gatesyn ref --top fitzroy --blackbox lane $$(for lib in $$libs; do echo --lib $$lib; done) --remove-port scan_out \
+	    --findings $$folder/in/ref.findings -o $$folder/in/ref.v $(3) > $$folder/ref.log 2>&1 && \
+	sed -e '/^module fitzroy/,/);/s/\bscan_out\b,\?//' -e 's/^\( *\)output\(.*\) scan_out;/\1wire\2 scan_out;/' \
+	    $(1) > $$folder/in/net.v && \
+	cp -r $(2) $$folder/in/stages && \
+	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $$folder/in/ref.findings && echo dont_care || echo free) && \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'fitzroy'"; \
+	  echo "verilog_design2_top: 'fitzroy'"; \
+	  echo "liberty_files: [$$(echo $$libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'clk_cfg']"; \
+	  echo "reset: {rst_core_n: 0, rst_cfg_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: 8"; \
+	  echo "report_json: 'report.json'"; \
+	} > $$folder/job.yaml && \
+	cd $$folder && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status; }
+endef

@@ -312,7 +312,7 @@ $(BUILD)/fitzroy/views/fitzroy_SS.lib: $(BUILD)/fitzroy/views/inputs.sha
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: synth-lane synth-fitzroy place-lane route-lane final-lane place-fitzroy route-fitzroy final-fitzroy ci-flow ci-flow-cts equivalence-lane equivalence-lane-final early
+.PHONY: synth-lane synth-fitzroy place-lane route-lane final-lane place-fitzroy route-fitzroy final-fitzroy ci-flow ci-flow-cts equivalence-lane equivalence-lane-final equivalence-fitzroy-final early
 
 synth-lane: $(BUILD)/lane/synth/lane.v
 	@grep -h 'FLOW-040' $(BUILD)/lane/synth/synth.log
@@ -351,6 +351,9 @@ equivalence-lane: $(BUILD)/lane/place/lane.odb
 
 equivalence-lane-final: $(BUILD)/lane/final/lane.odb
 	$(call equivalence,lane,$(BUILD)/lane/final/lane.v,$(BUILD)/lane/synth/stages,$(LANE_RTL),$$(realpath $(BUILD))/lane/equivalence_final)
+
+equivalence-fitzroy-final: $(BUILD)/fitzroy/final/fitzroy.odb
+	$(call equivalence_top,$(BUILD)/fitzroy/final/fitzroy.v,$(BUILD)/fitzroy/synth/stages,$(FITZROY_RTL),$$(realpath $(BUILD))/fitzroy/equivalence_final)
 
 early: $(BUILD)/lane/place/lane.odb $(BUILD)/fitzroy/place/fitzroy.odb
 	signoff run signoff/lane.toml --early $(BUILD)/lane/place/lane.def

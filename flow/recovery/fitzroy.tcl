@@ -34,13 +34,13 @@ set chain_order clock_leaf
 # --------------------------------------------------------------------------
 
 # Each SRAM's clock lead counts from the earliest register that launches
-# its inputs. In run R1 the tile banks' write data registers sat on gated
+# its inputs. In run K1 the tile banks' write data registers sat on gated
 # leaves earlier than the nearest register leaf, and the SRAM inputs took
 # 2,300 hold buffers against 909 in release 1.1.
 set sram_lead_reference launch
 
 # The lead is measured once the SRAM's buffer is in, and the buffer climbs
-# the tree until it is met. In run R2 the tile bank 6 was clocked only
+# the tree until it is met. In run K2 the tile bank 6 was clocked only
 # 25.9 ps ahead of its nearest register leaf at SS, against the 70 ps that
 # the top's clock tree step plans, and its write data took 700 hold
 # buffers.

@@ -121,8 +121,8 @@ hold-buffers-recovery:
 # The hold-buffer counts, floorplan and scan checks of both final
 # databases, scan shift through every chain of the final netlists, the
 # four-state reset check, flat timing, the stage margins, the parasitic
-# correlation and the proof of the final lane. Every one runs before the
-# verdict.
+# correlation and the proofs of both final netlists. Every one runs before
+# the verdict.
 RECOVERY_OWN_CHECKS := hold-buffers-recovery floorplan-recovery scan-shift-recovery xprop-recovery \
                        flat-timing-recovery margins-recovery correlation-recovery equivalence-recovery
 RECOVERY_NETLISTS   := LANE_NETLIST=$(RECOVERY_BUILD)/lane/final/lane.v FITZROY_NETLIST=$(RECOVERY_BUILD)/fitzroy/final/fitzroy.v
@@ -164,8 +164,12 @@ margins-recovery:
 correlation-recovery:
 	@$(call recovery_levels,correlation)
 
+# An undecided proof fails the check.
 equivalence-recovery:
-	$(RECOVERY_MAKE) equivalence-lane-final
+	@failed=; \
+	$(RECOVERY_MAKE) equivalence-lane-final || failed="$$failed lane"; \
+	$(RECOVERY_MAKE) equivalence-fitzroy-final || failed="$$failed fitzroy"; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi
 
 own-checks-recovery:
 	@failed=; \

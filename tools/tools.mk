@@ -97,7 +97,7 @@ define equivalence_top
 	gatesyn ref --top fitzroy --blackbox lane $$(for lib in $$libs; do echo --lib $$lib; done) --remove-port scan_out \
 	    --findings $$folder/in/ref.findings -o $$folder/in/ref.v $(3) > $$folder/ref.log 2>&1 && \
 	sed -e '/^module fitzroy/,/);/s/\bscan_out\b,\?//' -e 's/^\( *\)output\(.*\) scan_out;/\1wire\2 scan_out;/' \
-	    $(1) > $$folder/in/net.v && \
+	    $(1) | perl -0pe 's/,(\s*\);)/$$1/' > $$folder/in/net.v && \
 	cp -r $(2) $$folder/in/stages && \
 	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $$folder/in/ref.findings && echo dont_care || echo free) && \
 	{ echo "input_paths:"; \

@@ -310,19 +310,24 @@ proc chain_head {scan_in} {
 }
 
 # The pin that a chain's last flop drives: the scan output port, or the
-# input of the buffer that is kept ahead of it.
+# input of the buffer that is kept ahead of it. A kept buffer whose output
+# also drives logic belongs to that logic, so the walk stops short of it.
 proc chain_tail {scan_out} {
     set port [[ord::get_db_block] findBTerm $scan_out]
     set net [$port getNet]
     set sink $port
     while {$net ne "NULL"} {
         set driver ""
+        set loads 0
         foreach term [$net getITerms] {
             if {[$term isOutputSignal]} {
                 set driver [$term getInst]
+            } else {
+                incr loads
             }
         }
-        if {$driver eq "" || ![$driver isDoNotTouch] || ![string match BUF* [[$driver getMaster] getName]]} {
+        set shared [expr {[string match *dbITerm* $sink] ? $loads > 1 : $loads > 0}]
+        if {$driver eq "" || $shared || ![$driver isDoNotTouch] || ![string match BUF* [[$driver getMaster] getName]]} {
             break
         }
         set sink [$driver findITerm A]
@@ -390,6 +395,31 @@ proc nearest_path {flops x y} {
     return $order
 }
 
+# The next leaf of a chain, from leaves in falling order of arrival as
+# {arrival flops}: the nearest to the point among those that arrive within
+# the tolerance of the latest.
+proc next_leaf {leaves x y tolerance} {
+    set latest [lindex $leaves 0 0]
+    set pick 0
+    set best ""
+    set index 0
+    foreach entry $leaves {
+        if {[lindex $entry 0] < $latest - $tolerance} {
+            break
+        }
+        foreach inst [lindex $entry 1] {
+            lassign [inst_position $inst] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set pick $index
+            }
+        }
+        incr index
+    }
+    return $pick
+}
+
 # Stitches the scan flops of one clock domain again once the clock tree is
 # built, on the same port pairs, and returns the lengths of the chains and
 # the scan wire, as {lengths hop_length_um crossings}.
@@ -400,13 +430,16 @@ proc nearest_path {flops x y} {
 # the leaves follow in falling order of their early clock arrival at the
 # fast corner, so that each hop between leaves is launched no earlier than
 # it is captured. The chain's latest leaf therefore meets the scan input
-# port, whose minimum input delay counts from the mean arrival.
+# port, whose minimum input delay counts from the mean arrival. Among leaves
+# that arrive within the tolerance (ps) of the latest one left, the nearest
+# comes first, which keeps the scan wire short where the order costs
+# little hold slack.
 #
 # The old chains are taken apart first: every SI pin is freed, and the
 # repeaters that repair put on the chains go once they drive nothing. Kept
 # buffers at the ports stay. The stage stops on a chain over the longest
 # allowed and on a flop of another clock domain.
-proc restitch_by_clock_leaf {domain chains longest} {
+proc restitch_by_clock_leaf {domain chains longest {tolerance 0.0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -472,15 +505,22 @@ proc restitch_by_clock_leaf {domain chains longest} {
             odb::dbNet_destroy $net
         }
     }
+    # Repeaters by name, once each, since a chain can meet one twice and a
+    # destroyed instance must not be touched again
+    set repeaters [lsort -unique [lmap inst $repeaters { $inst getName }]]
     set removed 0
     set dead 1
     while {$dead} {
         set dead 0
         set kept {}
-        foreach inst $repeaters {
+        foreach name $repeaters {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
             set output [[$inst findITerm Y] getNet]
             if {[$inst isDoNotTouch] || ($output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]]))} {
-                lappend kept $inst
+                lappend kept $name
                 continue
             }
             set input [[$inst findITerm A] getNet]
@@ -552,8 +592,11 @@ proc restitch_by_clock_leaf {domain chains longest} {
         lassign [lindex $chains $band] scan_in scan_out
         lassign [port_position [$block findBTerm $scan_in]] x y
         set order {}
-        foreach entry [lsort -real -decreasing -index 0 $timed] {
-            set path [nearest_path [lindex $entry 1] $x $y]
+        set left [lsort -real -decreasing -index 0 $timed]
+        while {[llength $left]} {
+            set pick [next_leaf $left $x $y $tolerance]
+            set path [nearest_path [lindex $left $pick 1] $x $y]
+            set left [lreplace $left $pick $pick]
             lappend order {*}$path
             lassign [inst_position [lindex $path end]] x y
             incr crossings
@@ -586,3 +629,4 @@ proc restitch_by_clock_leaf {domain chains longest} {
     puts "restitched $domain: [llength $lengths] chains, $crossings hops between leaves, $removed repeaters taken out"
     return [list $lengths [expr {$hop_length / double($dbu)}] $crossings]
 }
+

@@ -419,7 +419,7 @@ if {[info exists chain_order] && $chain_order eq "clock_leaf"} {
         for {set chain $first} {$chain <= $last} {incr chain} {
             lappend chains [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
         }
-        lappend restitched $clock {*}[restitch_by_clock_leaf $clock $chains 300]
+        lappend restitched $clock {*}[restitch_by_clock_leaf $clock $chains 300 $chain_tolerance]
     }
 }
 

@@ -8,6 +8,8 @@ source tools/top_hooks.tcl
 
 set level  $::env(LEVEL)
 set chains $::env(CHAIN_ORDER)
+set tolerance [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 0.0}]
+set suffix [expr {$tolerance > 0 ? "_tolerance_$tolerance" : ""}]
 set margin $tech(hold_margin,grt)
 set folder $build/recovery/estimate
 file mkdir $folder
@@ -64,7 +66,7 @@ if {$chains eq "clock_leaf"} {
         for {set chain $first} {$chain <= $last} {incr chain} {
             lappend pairs [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
         }
-        lassign [restitch_by_clock_leaf $clock $pairs 300] lengths length hops
+        lassign [restitch_by_clock_leaf $clock $pairs 300 $tolerance] lengths length hops
         set hop_length [expr {$hop_length + $length}]
         incr crossings $hops
         puts "$clock: [llength $lengths] chains, longest [tcl::mathfunc::max {*}$lengths]"
@@ -170,7 +172,7 @@ foreach inst [$block getInsts] {
 }
 
 # Worst hold path of each class at FF, before repair
-set paths [open $folder/${level}_${chains}_paths.rpt w]
+set paths [open $folder/${level}_${chains}${suffix}_paths.rpt w]
 dict for {class entry} $worst {
     lassign $entry slack inst pin
     if {![string match scan_* $class] && ![string match d_ports $class] && $slack > 5} {
@@ -188,9 +190,10 @@ set before_missed [sta::endpoint_violation_count min]
 repair_timing -hold -hold_margin $margin
 estimate_parasitics -placement
 
-set report [open $folder/${level}_$chains.rpt w]
+set report [open $folder/${level}_$chains$suffix.rpt w]
 puts $report [format "%-28s %s" level $level]
 puts $report [format "%-28s %s" chains $chains]
+puts $report [format "%-28s %.1f" tolerance_ps $tolerance]
 puts $report [format "%-28s %d" released_hold_buffers [llength $hold_buffers]]
 puts $report [format "%-28s %.1f" hold_margin_ps $margin]
 puts $report [format "%-28s %.1f" hold_slack_ps_before $before_slack]
@@ -215,4 +218,4 @@ foreach entry [lrange [lsort -integer -decreasing -index 1 $modules] 0 7] {
     puts $report [format "  %-26s %d" {*}$entry]
 }
 close $report
-write_db $folder/${level}_$chains.odb
+write_db $folder/${level}_$chains$suffix.odb

@@ -29,6 +29,12 @@ set switching_ports {scan_en 0 test_mode 0}
 # each flop's clock leaf, ahead of hold repair.
 set chain_order clock_leaf
 
+# Leaves that arrive within 3 ps of the latest one left may come in the
+# order of distance. On release 1.1's tree that shortened the lane's scan
+# hops from 27.9 to 24.5 mm for 78 more hold buffers (make
+# recovery-estimate), and the workload's power follows the wire.
+set chain_tolerance 3.0
+
 # --------------------------------------------------------------------------
 # SRAM clocks
 # --------------------------------------------------------------------------

@@ -20,3 +20,9 @@ if {[info exists ::env(RELEASED_BUILD)] && $::env(RELEASED_BUILD) ne ""} {
 # The chains are stitched again once the clock tree is built, from each
 # flop's clock leaf, ahead of hold repair.
 set chain_order clock_leaf
+
+# Leaves that arrive within 3 ps of the latest one left may come in the
+# order of distance. On release 1.1's tree that shortened the lane's scan
+# hops from 27.9 to 24.5 mm for 78 more hold buffers (make
+# recovery-estimate), and the workload's power follows the wire.
+set chain_tolerance 3.0

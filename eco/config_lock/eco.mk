@@ -150,6 +150,13 @@ eco-flat-timing: $(ECO)/fitzroy/final/fitzroy.odb
 	$(MAKE) --no-print-directory flat-timing FLAT_BUILD=$(ECO) \
 	    FLAT_TOP_V=$(ECO)/fitzroy/final/fitzroy.v FLAT_TOP_SPEF=$(ECO)/fitzroy/final/fitzroy.spef
 
+# The ECO's final netlist against the patched RTL, with the lanes as boxes.
+# It covers the cones whose registers the sign-off command's rtl check
+# leaves to random cycles.
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO)/fitzroy/final/fitzroy.odb
+	$(call equivalence_top,$(ECO)/fitzroy/final/fitzroy.v,$(ECO)/fitzroy/synth/stages,$(ECO_RTL),$$(realpath $(ECO))/fitzroy/equivalence_final)
+
 eco-own-checks:
 	@failed=; \
 	for check in $(ECO_OWN_CHECKS); do \

@@ -21,13 +21,13 @@ gds   = "build/recovery/fitzroy/final/fitzroy.gds"
 # --------------------------------------------------------------------------
 
 # Release 1.1's top has 64,898 placed cells, 7,677 of them hold buffers,
-# and draws 151.8 mW of the workload at TT with its lanes, 1.304 mW of it
-# leakage. The recovery must stay below both powers, and its cells may be
+# and draws 151.782 mW of the workload at TT with its lanes, 1.3042 mW of
+# it leakage. The recovery must stay below both powers, and its cells may be
 # at most those of 1.1 less the hold buffers that the plan's estimate
 # removes (doc/plan.rst, section 11).
 [[goal]]
 figure = "power_mw"
-max    = 151.7
+max    = 151.78
 
 [[goal]]
 figure = "leakage_power_mw"

@@ -44,17 +44,17 @@ output_pct = [0, 50]
 # --------------------------------------------------------------------------
 
 # Release 1.1's lane has 31,755 placed cells, 5,607 of them hold buffers,
-# and draws 22.88 mW of the workload at TT, 0.782 mW of it leakage. The
+# and draws 22.8790 mW of the workload at TT, 0.78163 mW of it leakage. The
 # recovery must stay below both powers, and its cells may be at most those
 # of 1.1 less the hold buffers that the plan's estimate removes (doc/
 # plan.rst, section 11).
 [[goal]]
 figure = "power_mw"
-max    = 22.87
+max    = 22.878
 
 [[goal]]
 figure = "leakage_power_mw"
-max    = 0.7815
+max    = 0.7816
 
 [[goal]]
 figure = "placed_cells"

@@ -128,7 +128,7 @@ eco-handoff: eco-views
 # chain of the final netlist, the four-state reset check of the patched
 # RTL, and flat timing with the released lane. Every one runs before the
 # verdict.
-ECO_OWN_CHECKS := eco-floorplan eco-scan-shift eco-xprop eco-flat-timing
+ECO_OWN_CHECKS := eco-floorplan eco-scan-shift eco-xprop eco-flat-timing eco-equivalence
 
 .PHONY: eco-own-checks $(ECO_OWN_CHECKS)
 

@@ -69,9 +69,11 @@ ci-early-900:
 
 # Floorplan and scan checks of both final databases (the SLVT share
 # included), scan shift through every chain of the final netlists, the
-# four-state reset check, flat timing at 1.111 ns, the stage margins and
-# the parasitic correlation. Every one runs before the verdict.
-GRADE_OWN_CHECKS := floorplan-900 scan-shift-900 xprop-900 flat-timing-900 margins-900 correlation-900
+# four-state reset check, flat timing at 1.111 ns, the stage margins, the
+# parasitic correlation and the proofs of both final netlists. Every one
+# runs before the verdict.
+GRADE_OWN_CHECKS := floorplan-900 scan-shift-900 xprop-900 flat-timing-900 margins-900 correlation-900 \
+                    equivalence-900
 GRADE_NETLISTS   := LANE_NETLIST=$(GRADE_BUILD)/lane/final/lane.v FITZROY_NETLIST=$(GRADE_BUILD)/fitzroy/final/fitzroy.v
 
 .PHONY: own-checks-900 $(GRADE_OWN_CHECKS)
@@ -110,6 +112,14 @@ margins-900:
 
 correlation-900:
 	@$(call both_levels,correlation)
+
+# The grade's final lane and top against their RTL. They cover the cones
+# that the sign-off command's rtl check leaves to random cycles.
+equivalence-900:
+	@failed=; \
+	$(GRADE_MAKE) equivalence-lane-final || failed="$$failed lane"; \
+	$(GRADE_MAKE) equivalence-fitzroy-final || failed="$$failed fitzroy"; \
+	if [ -n "$$failed" ]; then echo "$@: FAIL:$$failed"; exit 1; fi
 
 own-checks-900:
 	@failed=; \

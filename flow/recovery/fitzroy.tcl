@@ -51,3 +51,15 @@ set sram_lead_reference launch
 # the top's clock tree step plans, and its write data took 700 hold
 # buffers.
 set sram_lead_check 1
+
+# --------------------------------------------------------------------------
+# Hold margins
+# --------------------------------------------------------------------------
+
+# Release 1.1 ended with 9.0 ps of hold slack at FF in the lane, 12.9 ps at
+# the top and 10.5 ps in flat timing of the whole block (run V3), against
+# the 4 to 6 ps that flat timing takes from a block's own figure. The
+# global-route margin of 15 ps therefore pays for more than that, and the
+# recovery repairs to 10 ps there and to 6 ps on the extracted routes.
+set tech(hold_margin,grt) 10
+set tech(hold_margin,eco) 6

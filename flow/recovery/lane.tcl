@@ -26,3 +26,15 @@ set chain_order clock_leaf
 # hops from 27.9 to 24.5 mm for 78 more hold buffers (make
 # recovery-estimate), and the workload's power follows the wire.
 set chain_tolerance 3.0
+
+# --------------------------------------------------------------------------
+# Hold margins
+# --------------------------------------------------------------------------
+
+# Release 1.1 ended with 9.0 ps of hold slack at FF in the lane, 12.9 ps at
+# the top and 10.5 ps in flat timing of the whole block (run V3), against
+# the 4 to 6 ps that flat timing takes from a block's own figure. The
+# global-route margin of 15 ps therefore pays for more than that, and the
+# recovery repairs to 10 ps there and to 6 ps on the extracted routes.
+set tech(hold_margin,grt) 10
+set tech(hold_margin,eco) 6

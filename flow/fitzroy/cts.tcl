@@ -350,7 +350,9 @@ foreach entry $sram_pins {
         set sram_buffer [[lindex [lmap term [[[$macro findITerm clk] getNet] getITerms] {
             expr {[$term isOutputSignal] ? $term : [continue]}
         }] 0] getInst]
-        while {$leaf_arrival - [pin_arrival [$macro getName]/clk slow] < $sram_lead} {
+        set launch_fast [launch_arrival $macro fast]
+        while {$leaf_arrival - [pin_arrival [$macro getName]/clk slow] < $sram_lead ||
+               ($launch_fast ne "" && $launch_fast - [pin_arrival [$macro getName]/clk fast] < $sram_lead_fast)} {
             set driver [tree_driver $net]
             if {$driver eq ""} {
                 break
@@ -404,6 +406,64 @@ puts [format "clk_cfg delayed by %d buffers: mean arrival %.1f ps, clk_core %.1f
 # the built tree gives, so the constraints are read again.
 read_sdc [constraints_file fitzroy func]
 set_propagated_clock [all_clocks]
+
+# --------------------------------------------------------------------------
+# Output port registers not ahead of the mean
+# --------------------------------------------------------------------------
+
+# An output's minimum delay counts from the mean register arrival, so a
+# register that launches an output from an earlier leaf pays the gap in
+# hold buffers, five or so on each coefficient output in run K6. A build
+# variant may give such registers a clock buffer of their own on their
+# leaf, which brings them past the mean at FF and stays within the 30 ps of
+# the port skew check.
+set lagged 0
+if {[info exists output_register_lag] && $output_register_lag} {
+    estimate_parasitics -placement
+    set mean_fast [mean_clock_arrival clk_core fast]
+    set groups [dict create]
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "OUTPUT" || [string match scan_out* [$port getName]] || [$port getNet] eq "NULL"} {
+            continue
+        }
+        set net [$port getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [$term getInst]
+                }
+            }
+            if {$driver eq ""} {
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {[string match *DF* $master]} {
+                set clock_pin [$driver findITerm CLK]
+                if {[clock_root $clock_pin] eq "clk_core"} {
+                    set name [string map {[ \\[ ] \\]} [$driver getName]]/CLK
+                    if {[pin_arrival [get_pins $name] fast] < $mean_fast} {
+                        dict lappend groups [[$clock_pin getNet] getName] $name
+                    }
+                }
+                break
+            }
+            if {![regexp {^(BUF|INV)} $master]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    dict for {leaf pins} $groups {
+        set pins [lsort -unique $pins]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pins] \
+            -buffer_name clkbuf_port_lag -net_name clknet_port_lag
+        incr lagged [llength $pins]
+    }
+    estimate_parasitics -placement
+    puts [format "output registers ahead of the mean at FF (%.1f ps): %d on %d leaves, each leaf given a lag buffer" \
+        $mean_fast $lagged [dict size $groups]]
+}
 
 # --------------------------------------------------------------------------
 # Scan chains by clock leaf

@@ -624,6 +624,13 @@ proc restitch_by_clock_leaf {domain chains longest {tolerance 0.0}} {
         lassign [port_position [$block findBTerm $scan_out]] next_x next_y
         set hop_length [expr {$hop_length + abs($next_x - $x) + abs($next_y - $y)}]
         attach_sink $sink $net
+
+        # A scan output that shares the last flop's output with logic gets
+        # a buffer of its own, since no port may meet logic directly.
+        if {![string match *dbITerm* $sink] && [llength [$net getITerms]] > 1} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_ports [string map {[ \\[ ] \\]} $scan_out]] \
+                -buffer_name scan_out_buffer -net_name scan_out_net
+        }
         lappend lengths [llength $order]
     }
     puts "restitched $domain: [llength $lengths] chains, $crossings hops between leaves, $removed repeaters taken out"

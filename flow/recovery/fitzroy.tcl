@@ -63,3 +63,20 @@ set sram_lead_check 1
 # recovery repairs to 10 ps there and to 6 ps on the extracted routes.
 set tech(hold_margin,grt) 10
 set tech(hold_margin,eco) 6
+
+# The SRAMs' lead is also held at FF, where the 70 ps at SS had shrunk
+# below what the SRAMs' 50 ps hold time needs: bank 0 of run K6 took 558
+# hold buffers on its write data. The FF lead of 45 ps covers that hold
+# time and the 10 ps uncertainty, less the launching flop's 25 ps clock to
+# output, with 10 ps for the derate on the unshared clock paths.
+set sram_lead_fast 45
+
+# --------------------------------------------------------------------------
+# Output port registers
+# --------------------------------------------------------------------------
+
+# Registers that launch outputs from a leaf ahead of the mean register
+# arrival at FF get a lag buffer. In run K6 the coefficient output
+# registers sat on early leaves and took 1,251 hold buffers, against 47 in
+# release 1.1.
+set output_register_lag 1

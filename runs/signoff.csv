@@ -44,6 +44,21 @@ fitzroy_config_lock,setup_slack_ns,0.108329
 fitzroy_config_lock,synth_cells,42013
 fitzroy_config_lock,timed_endpoints,48033
 fitzroy_config_lock,wire_length_um,932259
+fitzroy_recovery,bench_pass1_block_cycles,52
+fitzroy_recovery,bench_table_build_cycles,3391
+fitzroy_recovery,cell_area_um2,8077.25
+fitzroy_recovery,core_area_um2,111602
+fitzroy_recovery,die_area_um2,111602
+fitzroy_recovery,excepted_endpoints,8
+fitzroy_recovery,exceptions,8
+fitzroy_recovery,hold_slack_ns,0.010931
+fitzroy_recovery,max_delays_ns,1.25
+fitzroy_recovery,period_ns,1.25
+fitzroy_recovery,power_mw,60.3051
+fitzroy_recovery,setup_slack_ns,0.073499
+fitzroy_recovery,synth_cells,42013
+fitzroy_recovery,timed_endpoints,48033
+fitzroy_recovery,wire_length_um,950359
 lane,bench_pass1_block_cycles,52
 lane,bench_table_build_cycles,3391
 lane,cell_area_um2,4883.24
@@ -72,3 +87,17 @@ lane_900,setup_slack_ns,0.048931
 lane_900,synth_cells,24222
 lane_900,timed_endpoints,32674
 lane_900,wire_length_um,172193
+lane_recovery,bench_pass1_block_cycles,52
+lane_recovery,bench_table_build_cycles,3391
+lane_recovery,cell_area_um2,4635.84
+lane_recovery,core_area_um2,11043.8
+lane_recovery,die_area_um2,11043.8
+lane_recovery,excepted_endpoints,0
+lane_recovery,exceptions,4
+lane_recovery,hold_slack_ns,0.009908
+lane_recovery,period_ns,1.25
+lane_recovery,power_mw,22.879
+lane_recovery,setup_slack_ns,0.099948
+lane_recovery,synth_cells,24128
+lane_recovery,timed_endpoints,32674
+lane_recovery,wire_length_um,178962

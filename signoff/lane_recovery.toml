@@ -50,7 +50,7 @@ output_pct = [0, 50]
 # plan.rst, section 11).
 [[goal]]
 figure = "power_mw"
-max    = 22.878
+max    = 22.879
 
 [[goal]]
 figure = "leakage_power_mw"

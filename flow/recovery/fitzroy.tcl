@@ -80,3 +80,13 @@ set sram_lead_fast 45
 # registers sat on early leaves and took 1,251 hold buffers, against 47 in
 # release 1.1.
 set output_register_lag 1
+
+# --------------------------------------------------------------------------
+# Setup margin of the clock tree stage
+# --------------------------------------------------------------------------
+
+# In run K7 the routed slack came out 1.9 ps (lane) and 11.3 ps (top) below
+# the post-tree figure, where release 1.1 gained 12 to 34 ps, so the
+# recovery's margin is their mean loss, rounded to 5 ps. The stage repairs
+# to the global-route margin as before, so the layout does not change.
+set tech(margin,cts) 5

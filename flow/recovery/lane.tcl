@@ -38,3 +38,13 @@ set chain_tolerance 3.0
 # recovery repairs to 10 ps there and to 6 ps on the extracted routes.
 set tech(hold_margin,grt) 10
 set tech(hold_margin,eco) 6
+
+# --------------------------------------------------------------------------
+# Setup margin of the clock tree stage
+# --------------------------------------------------------------------------
+
+# In run K7 the routed slack came out 1.9 ps (lane) and 11.3 ps (top) below
+# the post-tree figure, where release 1.1 gained 12 to 34 ps, so the
+# recovery's margin is their mean loss, rounded to 5 ps. The stage repairs
+# to the global-route margin as before, so the layout does not change.
+set tech(margin,cts) 5

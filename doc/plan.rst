@@ -1061,3 +1061,34 @@ placed cells            28,907 (31,755)     63,499 (64,898)
 workload power at TT    below 22.88 mW      below 151.8 mW
 leakage at TT           below 0.782 mW      below 1.304 mW
 ======================  ==================  ==================
+
+11.7 Changes after the first runs
+---------------------------------
+
+The runs of the recovery (runs/k1_hold_recovery.rst) added the settings
+below to ``flow/recovery/``, each with its reason. Each is off for the
+released stages.
+
+- The SRAM clock lead counts from the registers that launch the SRAM's
+  inputs, is measured once the SRAM's buffer is in, and is held at 45 ps at
+  FF as well as 70 ps at SS. The tile banks' write data registers sit on
+  gated leaves up to 30 ps ahead of the nearest register leaf, and the wire
+  to the SRAM's buffer took far more than the 15 ps allowed for it.
+- Leaves that arrive within 3 ps of the latest one left come in order of
+  distance. This took the lane's scan hops from 24.1 to 20.8 mm, and its
+  power from 7.1 to 1.2 uW over release 1.1's.
+- Hold is repaired to 10 ps at global routing and to 6 ps on the extracted
+  routes. Release 1.1 ended 9.0, 12.9 and 10.5 ps over hold at FF (lane,
+  top and flat timing), where flat timing takes 4 to 6 ps.
+- A scan output that shares the last flop's net with logic gets a buffer
+  of its own, since no port may meet logic directly.
+- A register that launches a top output from a leaf ahead of the mean
+  arrival at FF gets a lag buffer on its leaf. The coefficient outputs took
+  1,251 hold buffers when their registers sat on early leaves.
+- The clock tree stage's margin is 5 ps, since the routed slack came out
+  1.9 and 11.3 ps below the post-tree figure, where release 1.1 gained 12
+  to 34 ps.
+
+The top's hold buffers then follow its tree from run to run: between 5,695
+and 8,947 in the runs before the last two settings, and 5,999 in the
+release layout. The classes of section 11.4 stay.

@@ -109,23 +109,22 @@ fit-rc: $(BUILD)/tech/tech.tcl
 # Setup margin after the clock tree
 # --------------------------------------------------------------------------
 
-MARGIN_TECH      ?= $(TECH)
 MARGIN_TOLERANCE ?= 30
 
 # $(call margins,LEVEL)
 define margins
 	@mkdir -p $(BUILD)/margins
 	@rm -f $(BUILD)/margins/$(1).rpt
-	@python3 flow/checks/margins.py --level $(1) --tech $(MARGIN_TECH) --tolerance $(MARGIN_TOLERANCE) \
+	@python3 flow/checks/margins.py --level $(1) --tolerance $(MARGIN_TOLERANCE) \
 	    --cts $(BUILD)/$(1)/cts/summary.rpt --routed $(BUILD)/$(1)/final/summary.rpt \
 	    --report $(BUILD)/margins/$(1).rpt || { echo "margins-$(1): FAIL"; exit 1; }
 endef
 
-margins-lane: $(BUILD)/lane/cts/lane.odb $(BUILD)/lane/final/lane.odb $(MARGIN_TECH) \
+margins-lane: $(BUILD)/lane/cts/lane.odb $(BUILD)/lane/final/lane.odb \
               $(BUILD)/lane/cts/summary.rpt $(BUILD)/lane/final/summary.rpt flow/checks/margins.py
 	$(call margins,lane)
 
-margins-fitzroy: $(BUILD)/fitzroy/cts/fitzroy.odb $(BUILD)/fitzroy/final/fitzroy.odb $(MARGIN_TECH) \
+margins-fitzroy: $(BUILD)/fitzroy/cts/fitzroy.odb $(BUILD)/fitzroy/final/fitzroy.odb \
                  $(BUILD)/fitzroy/cts/summary.rpt $(BUILD)/fitzroy/final/summary.rpt flow/checks/margins.py
 	$(call margins,fitzroy)
 

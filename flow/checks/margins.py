@@ -32,19 +32,20 @@ def slack_of(path, figures):
         raise ValueError(f"{path}: {SLACK} is not a number: {figures[SLACK]!r}")
 
 
-def read_margin(path, stage):
-    with open(path) as settings:
-        text = settings.read()
-    match = re.search(r"^set tech\(margin,%s\)\s+(\S+)\s*$" % re.escape(stage), text, re.M)
-    if not match:
-        raise ValueError(f"{path}: no setup margin for {stage}")
-    return float(match.group(1))
+# The clock tree stage writes the margin that it ran with, which a build
+# variant's settings may set apart from the technology set-up.
+def read_margin(path, figures):
+    if "setup_margin_ps" not in figures:
+        raise ValueError(f"{path}: no setup_margin_ps")
+    try:
+        return float(figures["setup_margin_ps"])
+    except ValueError:
+        raise ValueError(f"{path}: setup_margin_ps is not a number: {figures['setup_margin_ps']!r}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
-    parser.add_argument("--tech", required=True)
     parser.add_argument("--cts", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--report", required=True)
@@ -58,7 +59,7 @@ def main():
             raise ValueError(f"{path}: level {figures.get('level')}, stage {figures.get('stage')}, "
                              f"expected {options.level} and {stage}")
 
-    margin = read_margin(options.tech, "cts")
+    margin = read_margin(options.cts, cts)
     cts_slack = slack_of(options.cts, cts)
     routed_slack = slack_of(options.routed, routed)
     predicted = cts_slack - margin
@@ -71,7 +72,7 @@ def main():
         f"{'level':<32} {options.level}",
         f"{'slack':<32} signed worst setup slack at SS ({SLACK}), not clipped at 0",
         f"{'cts_slack_ps':<32} {cts_slack:.1f}   {options.cts}",
-        f"{'cts_margin_ps':<32} {margin:g}   tech(margin,cts) in {options.tech}",
+        f"{'cts_margin_ps':<32} {margin:g}   setup_margin_ps in {options.cts}",
         f"{'cts_slack_less_margin_ps':<32} {predicted:.1f}",
         f"{'extracted_slack_ps':<32} {routed_slack:.1f}   {options.routed}",
         f"{'gap_ps':<32} {gap:+.1f}   limit +-{options.tolerance:g}",

@@ -54,7 +54,7 @@ fitzroy_recovery,exceptions,8
 fitzroy_recovery,hold_slack_ns,0.010931
 fitzroy_recovery,max_delays_ns,1.25
 fitzroy_recovery,period_ns,1.25
-fitzroy_recovery,power_mw,60.3051
+fitzroy_recovery,power_mw,151.821
 fitzroy_recovery,setup_slack_ns,0.073499
 fitzroy_recovery,synth_cells,42013
 fitzroy_recovery,timed_endpoints,48033

@@ -356,3 +356,61 @@ constraints replace 1.1's, and the lane's views are the grade's own. The
 grade's cells include SLVT (``*_ASAP7_75t_SL``), 2.2% of the lane's and
 3.4% of the top's, so the chip's flow must read the kit's SLVT libraries
 and layouts as well.
+
+12 Release 1.3, the hold-repair recovery
+========================================
+
+Release 1.3 is release 1.1 at 800 MHz with fewer hold buffers. Its
+function, registers and ``ID`` (0x465A0101), clocks, modes, constraints
+and port budgets are those of release 1.1, and so are its outline, notch,
+pins (names, layers, places and order), bumps and abstract, so it drops
+into the chip's floorplan in place of 1.1. The items that differ for chip
+integration are listed below.
+
+======================================  ======================  ======================
+Item                                    Release 1.1             Release 1.3
+======================================  ======================  ======================
+order of the flops in each scan chain   by location             by clock leaf
+hold buffers, lane and top              5,607, 7,677            2,335, 5,999
+placed cells, lane and top              31,755, 64,898          28,506, 62,633
+power of the workload at TT             22.88 mW, 151.78 mW     22.88 mW, 151.82 mW
+leakage at TT                           0.782 mW, 1.304 mW      0.781 mW, 1.303 mW
+======================================  ======================  ======================
+
+12.1 Scan
+---------
+
+Every chain keeps its ports, its clock domain and its length within 300
+flops: 32 chains in each lane and 40 of the top's own, ``scan_in[k]`` to
+``scan_out[k]`` as in section 6. The order of the flops inside each chain
+is new, so the test patterns of release 1.1 do not apply. They must be
+generated again from the release's final netlists
+(``build/recovery/handoff/``), whose chains ``make scan-shift-recovery``
+traces and shifts.
+
+12.2 Views
+----------
+
+``make handoff`` also builds the recovery's views in
+``build/recovery/handoff/``, with the file names and read-back of section
+2. The target ``handoff-1.3`` builds them alone and compares the top's
+abstract with release 1.1's, which it equals. The timing models and the
+lanes' views are the recovery's own, and its cells are those of release
+1.1 (LVT and RVT). The insertion delays of the recovery's timing models
+are listed below, from the clock pin to the registers and macros at an
+input transition of 20 ps.
+
+==========  ======  ==============  ==============
+Clock       Corner  Earliest (ps)   Latest (ps)
+==========  ======  ==============  ==============
+clk_core    SS      150.9           401.9
+clk_core    FF      99.1            256.7
+clk_cfg     SS      392.5           404.0
+clk_cfg     FF      235.0           242.2
+==========  ======  ==============  ==============
+
+The figures come from the models that run V8 built. The earliest
+``clk_core`` arrival is that of the tile banks' SRAM clocks, which the
+recovery hangs higher in the tree to keep their lead over the registers
+that write them. In V8's hand-off every read-back passed (18 checks), and
+the top's LEF equalled release 1.1's.

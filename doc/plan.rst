@@ -936,16 +936,16 @@ flops, data is the delay from the launch clock pin (or the port) to the
 endpoint, and the requirement is the library hold time plus the 10 ps
 uncertainty less the reconvergence credit of the shared clock path.
 
-==============================  ======  =======  =====  ===========  =====
-Path                            Launch  Capture  Data   Requirement  Slack
-==============================  ======  =======  =====  ===========  =====
-lane, hop to another leaf       104.1   132.5    29.2   11.3         -10.5
-lane, scan input port           108.1   133.1    1.5    19.6         -43.0
-lane, input port register       108.1   120.6    0.9    17.4         -28.9
-top, hop to another leaf        205.4   250.9    40.1   10.8         -16.2
-top, scan input port            211.2   251.3    6.4    18.6         -52.4
-top, coefficient input register 211.2   248.0    1.9    14.5         -49.4
-==============================  ======  =======  =====  ===========  =====
+================================  ======  =======  =====  ===========  =====
+Path                              Launch  Capture  Data   Requirement  Slack
+================================  ======  =======  =====  ===========  =====
+lane, hop to another leaf         104.1   132.5    29.2   11.3         -10.5
+lane, scan input port             108.1   133.1    1.5    19.6         -43.0
+lane, input port register         108.1   120.6    0.9    17.4         -28.9
+top, hop to another leaf          205.4   250.9    40.1   10.8         -16.2
+top, scan input port              211.2   251.3    6.4    18.6         -52.4
+top, coefficient input register   211.2   248.0    1.9    14.5         -49.4
+================================  ======  =======  =====  ===========  =====
 
 A hop within one leaf shares its clock path up to the leaf buffer, so the
 reconvergence credit returns nearly all of the early and late spread, and
@@ -989,15 +989,15 @@ hop keeps its buffers. The estimate takes release 1.1's post-tree
 databases, removes their hold buffers, stitches the chains both ways and
 repairs hold to the global-route margin of 15 ps at FF.
 
-======================================  ========  ===========  =========  ===========
-Trial on release 1.1's tree             Lane old  Lane by leaf  Top old    Top by leaf
-======================================  ========  ===========  =========  ===========
-hops between leaves                     4,142     291          4,133      350
-of them short of the margin             3,078     64           1,210      24
-their deficit (ps)                      16,798    184          9,032      164
-scan port hops short (deficit, ps)      32 (1,963)  32 (1,407)  38 (2,077)  18 (435)
-hold buffers of the trial               4,670     1,822        3,774      2,375
-======================================  ========  ===========  =========  ===========
+======================================  ============  ============  ============  ============
+Trial on release 1.1's tree             Lane old      Lane by leaf  Top old       Top by leaf
+======================================  ============  ============  ============  ============
+hops between leaves                     4,142         291           4,133         350
+of them short of the margin             3,078         64            1,210         24
+their deficit (ps)                      16,798        184           9,032         164
+scan port hops short (deficit, ps)      32 (1,963)    32 (1,407)    38 (2,077)    18 (435)
+hold buffers of the trial               4,670         1,822         3,774         2,375
+======================================  ============  ============  ============  ============
 
 The trial removes 2,848 hold buffers in the lane and 1,399 at the top. On
 release 1.1's final counts that gives the estimate of the recovery: 2,759

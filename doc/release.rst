@@ -304,3 +304,107 @@ The open items of release 1.1 stay open. The parasitic correlation misses
 at the grade as well (``correlation_900`` in ``signoff/pending``), and the
 lane's four surviving mutants are those of release 1.0. The design is
 **not signed off**, because the correlation own check fails.
+
+7 Release 1.3
+=============
+
+Release 1.3 is release 1.1 at 800 MHz with the hold buffers that the flow's
+order paid for recovered. Its function, registers and ``ID`` are those of
+release 1.1, and so are its clocks, constraints, limits, technology set-up,
+outline, notch, pins, bumps and abstract. It is built from the patched copy
+of release 1.1's RTL in ``build/recovery`` by the same flow, with its
+settings in ``flow/recovery/``: the scan chains stitched again after the
+clock tree from each flop's clock leaf, the top's SRAM clocks held to their
+lead at SS and FF, the registers that launch the top's outputs given a lag
+buffer when they lie ahead of the mean arrival, and hold repaired to 10 ps
+at global routing and 6 ps on the extracted routes. Releases 1.0, 1.1 and
+1.2 are unchanged: their final DEFs are built byte for byte as before
+(runs/k1_hold_recovery.rst, section 7), and ``make`` still rebuilds them.
+The commits are listed below.
+
+=============  ============  ===========================================================
+Item           Commit        Content
+=============  ============  ===========================================================
+base           ``876ebd5``   release 1.1
+limits         ``c457f2a``   the recovery's locked limits
+plan           ``11127b7``   section 11 of the plan, before the recovery was laid out
+build          ``988c373``   the tree that was built and judged by run V8
+release        ``f30b29e``   the top's power record renewed, the margin check mended
+=============  ============  ===========================================================
+
+7.1 What differs
+----------------
+
+The items that differ from release 1.1 are listed below, with the
+recovery's figures from its release layout (run K7, runs/k1_hold_recovery.rst).
+
+==================================  ==========================  ==========================
+Item                                Release 1.1                 Release 1.3
+==================================  ==========================  ==========================
+scan chain order                    by location, at placement   by clock leaf, after the tree
+hold buffers, lane and top          5,607, 7,677                2,335, 5,999
+hold buffers, whole block           30,105                      15,339
+placed cells, lane and top          31,755, 64,898              28,506, 62,633
+setup slack at SS, lane and top     +113.6 ps, +108.3 ps        +99.9 ps, +73.5 ps
+hold slack at FF, lane and top      +9.0 ps, +12.9 ps           +9.9 ps, +10.9 ps
+flat timing, setup and hold         +94.4 ps, +10.5 ps          +61.1 ps, +1.7 ps
+power of the workload at TT         22.8790 mW, 151.782 mW      22.87899 mW, 151.821 mW
+leakage at TT                       0.78163 mW, 1.3042 mW       0.78144 mW, 1.3031 mW
+static drop (limits)                0.88%, 1.18% (1.0%, 2.0%)   0.88%, 1.18% (1.0%, 2.0%)
+==================================  ==========================  ==========================
+
+7.2 Verdicts
+------------
+
+Run V8 ran ``make signoff`` in a clean clone of ``988c373`` with an empty
+home folder, placed where the locked limits are found, with
+``SIGNOFF_JOBS=12`` (154 minutes). It built releases 1.0, 1.1 and 1.2 and
+signed them off with their own checks, then built the recovery at both
+levels and signed it off with its own checks. The verdicts are listed
+below.
+
+==================================  ========================================================
+Check                               Result in V8
+==================================  ========================================================
+sign-off, lane                      SIGNOFF PASS, 29 checks
+sign-off, top of release 1.0        SIGNOFF PASS, 30 checks
+sign-off, ECO of release 1.1        SIGNOFF PASS, 31 checks
+sign-off, grade's lane and top      SIGNOFF PASS, 29 and 30 checks
+sign-off, recovery's lane           SIGNOFF PASS, 29 checks
+sign-off, recovery's top            28 checks pass; power goal open, its record renewed
+own checks of releases 1.0 to 1.2   pass but the parasitic correlation
+own checks of the recovery          pass but the correlation and the top's stage margin
+==================================  ========================================================
+
+The recovery's final DEFs in V8 equal those of run K7 byte for byte, and
+the final DEFs of releases 1.0, 1.1 and 1.2 equal release 1.2's run V7
+(runs/k1_hold_recovery.rst, section 7). The release commit ``f30b29e``
+renews the top's power record (151.821 mW with the lanes) and comes after
+``b10018b``, which has the stage margin check read the margin that the
+clock tree stage ran with. On V8's build at ``f30b29e`` the top's record
+check and both stage margins passed (+3.1 and -6.3 ps). The lane's run with
+the release bars on K7's build gave SIGNOFF PASS with 29 checks,
+``"release": true``. The top was not run with them, since its power goal
+is open.
+
+7.3 Views
+---------
+
+``make handoff`` builds the recovery's views in ``build/recovery/handoff/``
+with the files of section 3 and reads each back, and ``handoff-1.3``
+compares the top's LEF with release 1.1's. In the clean clone of run V8
+``make handoff`` built the views of all four releases: every read-back
+passed (18 at the recovery), and the tops' LEFs of releases 1.2 and 1.3
+equalled release 1.1's.
+
+7.4 Open items
+--------------
+
+The open items of release 1.1 stay open, and the parasitic correlation
+misses at the recovery as well (``correlation_recovery`` in
+``signoff/pending``). The top's power of the workload lies 39 uW (0.026%)
+over release 1.1's, because the hold buffers that stay sit on data paths
+that switch (``fitzroy_recovery:goals:power_mw``); it was measured in one
+run. The lane's power lies 0.03 uW below release 1.1's, inside the noise of
+the figure. The design is **not signed off**, because the correlation own
+check fails.

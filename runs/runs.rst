@@ -14,7 +14,9 @@ SS corner with scan flops, clock gates, 5% OCV, 10% on the macros' typical
 views and 40 ps of setup uncertainty, before the clock tree (ideal clocks),
 so hold is not yet repaired, except in the rows of L1, L2, T1 to T4 and
 M2, which are after the clock tree with hold at FF. Rows G1 to G5 are the
-900 MHz grade at 1.111 ns, after the clock tree, with hold at FF. The DRC column of routed
+900 MHz grade at 1.111 ns, after the clock tree, with hold at FF, and rows
+K1 to K7 the hold-repair recovery at 1.25 ns, from the flow's final
+summaries. The DRC column of routed
 rows counts the router's markers away from the notch's pins. Rows C1 to C3
 are synthesis trials, timed by the synthesis tool's estimate, with WNS in ps
 and TNS in ns, and their last column gives cells, not area.
@@ -101,6 +103,18 @@ G4    5b559c6     lane     final    0 ps   +45.2 ps     0      +10.4 ps  0      
 G4    5b559c6     fitzroy  cts      0 ps   +22.9 ps     0      +10.2 ps  -         -      317.0 x 352.1
 G4    5b559c6     fitzroy  final    0 ps   +8.7 ps      0      +9.5 ps   0         0      317.0 x 352.1
 G5    c6a4a8a     fitzroy  final    0 ps   +8.8 ps      0      +9.7 ps   0         0      317.0 x 352.1
+K1    11127b7     lane     final    0 ps   +102.2 ps    0      +11.1 ps  0         0      138.2 x 79.9
+K1    11127b7     fitzroy  final    0 ps   +114.6 ps    0      +14.3 ps  0         0      317.0 x 352.1
+K2    (trial)     fitzroy  final    0 ps   +60.5 ps     0      +12.0 ps  0         0      317.0 x 352.1
+K3    6675170     fitzroy  final    0 ps   +54.0 ps     0      +12.7 ps  0         0      317.0 x 352.1
+K4    cd34bd4     lane     final    0 ps   +98.1 ps     0      +10.4 ps  0         0      138.2 x 79.9
+K4    cd34bd4     fitzroy  final    0 ps   +63.1 ps     0      +9.2 ps   0         0      317.0 x 352.1
+K5    0ca09a0     lane     final    0 ps   +98.4 ps     0      +8.5 ps   0         0      138.2 x 79.9
+K5    0ca09a0     fitzroy  final    0 ps   +96.0 ps     0      +11.3 ps  0         0      317.0 x 352.1
+K6    (trial)     lane     final    0 ps   +94.6 ps     0      +7.8 ps   0         0      138.2 x 79.9
+K6    (trial)     fitzroy  final    0 ps   +48.1 ps     0      +9.5 ps   0         0      317.0 x 352.1
+K7    33d3772     lane     final    0 ps   +94.6 ps     0      +7.8 ps   0         0      138.2 x 79.9
+K7    33d3772     fitzroy  final    0 ps   +61.1 ps     0      +10.8 ps  0         0      317.0 x 352.1
 ====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
 
 The sign-off command's runs are listed below. ``runs/signoff.csv`` is
@@ -150,6 +164,14 @@ G5    55e3774     top 900   power, levels, --record      PASS, power 167.0 mW wi
 G5    1f51a1a     lane 900  all, --release, G5 build     SIGNOFF PASS (29 checks), report release=true
 V7    1f51a1a     all       make signoff, clean clone    SIGNOFF PASS at all five; own checks fail on correlation
 G5    1f51a1a     top 900   all, --release, G5 build     SIGNOFF PASS (30 checks), report release=true
+K1    11127b7     lane rec  all                          FAIL: goals (power 22.886 mW) and record (no row yet)
+K3    6675170     top rec   all                          FAIL: equiv and rtl, 3 lane 2 read data pins; stopped
+K5    0ca09a0     lane rec  all, with --record           FAIL: electrical, scan_out[8] and [9] meet logic; stopped
+K7    33d3772     lane rec  all, with --record           OPEN: goals (power 22.878986 mW against 22.878), 27 pass
+K7    33d3772     top rec   all, with --record           FAIL: levels alone, the lane's run still open; 28 pass
+V8    988c373     all       make signoff, clean clone    PASS at six of seven; recovery top OPEN goal (power) and FAIL record; own checks fail on correlation and the recovery top's margin
+V8    f30b29e     top rec   power, levels, record        on V8's build: record and levels PASS (151.82 mW with the lanes), power goal open
+K7    f30b29e     lane rec  all, --release, K7 build     SIGNOFF PASS (29 checks), report release=true
 ====  ==========  ========  ===========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check
@@ -190,3 +212,5 @@ It gave 53.8% (lane) and 50.3% (top) of nets within 15%, against 49.4% and
   release 1.1 as an ECO on the released top, and its release runs.
 * ``g1_grade_900.rst``: G1 to G5 and V7, the 900 MHz grade of release 1.1,
   and its release runs.
+* ``k1_hold_recovery.rst``: K1 to K7 and V8, the hold-repair recovery of
+  release 1.1 (release 1.3), and its release runs.

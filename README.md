@@ -8,7 +8,24 @@ and a top level with 34 SRAM macros in an L-shaped outline.
 
 ![Routed top level](runs/images/fitzroy_final.png)
 
-The design is **not signed off**. Release 1.2 is commit `1f51a1a`, the
+The design is **not signed off**. Release 1.3 is commit `f30b29e`, the
+hold-repair recovery of release 1.1: the same function, ID, clocks,
+constraints, outline, pins, bumps and abstract at 800 MHz, with the scan
+chains stitched again after the clock tree from each flop's clock leaf
+(doc/release.rst, section 7). It holds 15,339 hold buffers in the whole
+block, against release 1.1's 30,105. `make signoff` from a clean checkout
+of `988c373` (run V8, 154 minutes) gave SIGNOFF PASS at the lane, the top
+and the ECO of release 1.1, the grade's lane and top, and the recovery's
+lane. The recovery's top passed every check but its power goal (151.821
+mW with the lanes, 39 uW over release 1.1) and the record of that figure,
+which `f30b29e` renews. The commits after `988c373` change only that record,
+a check script and documents, so release 1.3's layouts are V8's.
+The own checks pass but for the parasitic correlation, and the stage
+margin check of the recovery's top, which read the wrong margin and was
+mended in `b10018b` (runs/k1_hold_recovery.rst). The recovery's figures
+are in the fourth table below.
+
+Release 1.2 is commit `1f51a1a`, the
 900 MHz grade of release 1.1: the same function, ID, outline, pins, bumps
 and abstract, with clk_core at 1.111 ns and SLVT cells admitted
 (doc/release.rst, section 6). `make signoff` from a clean checkout of it
@@ -84,7 +101,7 @@ from the size of the changed cones before the ECO was run.
 | Setup slack at SS, extracted | 0 or better | +108.3 ps | V5 |
 | Hold slack at FF, extracted | 0 or better | +12.9 ps | V5 |
 | Static IR drop, top | 2.0% | 1.18% | V5 |
-| Equivalence with the patched RTL synthesized anew | proved | proved | V5 |
+| Equivalence with the patched RTL synthesized anew | proved | the final netlist equal to the synthesized one; the synthesized one equal to the RTL but for 26 compare points on random cycles, which `make eco-equivalence` proves (see below the fourth table) | V5; V8 |
 | Bench, 12 runs with lock_passes, lock_edge, lock_reset | pass | pass | V5 |
 | Coverage of lines and branches | at least 90% | 99.9% and 99.7% | V5 |
 | Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | 28 and 19 | V5 |
@@ -131,7 +148,12 @@ release 1.0 with the sign-off command's release runs, and release 1.1: the
 job register lock specified, patched and tested, the ECO stage on the
 released top, its own sign-off configuration with a frozen table and
 targets, its own checks, its views read back, and `make signoff` through
-it.
+it; release 1.2, the 900 MHz grade; and release 1.3: the hold buffers of
+release 1.1 counted by class, the chains stitched again by clock leaf, the
+SRAM and output register leads, 15,339 hold buffers in the block against
+30,105, every hold-buffer goal met, both levels built and signed off from a
+clean checkout, the proofs of the final netlists, and its views read back
+with the top's abstract equal to 1.1's.
 
 Open, each with its figure in signoff/pending and its record in runs/:
 
@@ -150,6 +172,12 @@ Open, each with its figure in signoff/pending and its record in runs/:
   57.7% of nets within 15%, run G5), and the lane's four survivors are
   those of release 1.0. The grade's wire values are the released ones,
   since a fit to its own layouts moved no layer by more than 4.8%;
+* in release 1.3, the top's power of the workload lies 39 uW (0.026%) over
+  release 1.1's, because the hold buffers that stay sit on data paths that
+  switch, and was measured in one run (K7); the correlation misses at the
+  recovery as well (50.6% and 57.3% within 15%); flat hold at FF keeps
+  1.7 ps; the classes of hold buffers on port registers were left as they
+  are (runs/k1_hold_recovery.rst, section 8);
 * in release 1.1, the correlation stays listed with release 1.0's figures,
   since the ECO routes only its own nets, and the stage margins are those
   of release 1.0, since the ECO builds no clock tree. The
@@ -189,6 +217,59 @@ final DEFs equal release 1.1's byte for byte. Both grade levels passed with
 the release bars on the same layouts (lane 29 checks, top 30, each report
 release=true). CI (`make ci`) passed on commit `423cd67` in 9 minutes.
 
+Run V8 is `make signoff` in a clean clone of commit `988c373`, the
+recovery's build, placed where the locked limits are found (154 minutes).
+It gave SIGNOFF PASS at the lane (29 checks), the top (30), the ECO of
+release 1.1 (31), the grade's lane (29) and top (30) and the recovery's
+lane (29). The recovery's top passed 28 checks, with its power goal open
+and the record of that figure failed, which `f30b29e` renews. It ended with
+`make signoff: FAIL: own-checks signoff-900 signoff-recovery`: the
+parasitic correlation of every release, and the stage margin of the
+recovery's top, which the check read from the technology set-up (mended in
+`b10018b`; +3.1 and -6.3 ps on V8's build). The final DEFs of releases 1.0
+to 1.2 equal V7's. `make handoff` in the same clone built and read back the
+views of all four releases. CI passed on commit `988c373` in 11 minutes.
+
+The hold-repair recovery gave the figures below on the layouts of run K7
+(commit `33d3772`, runs/k1_hold_recovery.rst), which run V8 built again
+from a clean checkout of `988c373`, byte for byte. Hold buffers are counted by
+flow/checks/hold_buffers.tcl on the final databases, release 1.1's in the
+same way.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Hold buffers, lane (1.1: 5,607) | at most 2,800; plan 2,759 | 2,335 | K7 |
+| Hold buffers, top (1.1: 7,677) | at most 6,400; plan 6,278 | 5,999 | K7 |
+| Hold buffers, whole block (1.1: 30,105) | at most 17,600; plan 17,314 | 15,339 | K7 |
+| Placed cells (1.1: 31,755 and 64,898) | plan 28,907 and 63,499 | lane 28,506, top 62,633 | K7 |
+| Setup slack at SS, extracted, 5% OCV, 40 ps uncertainty | 0 or better | lane +99.9 ps, top +73.5 ps | K7 |
+| Hold slack at FF, extracted | 0 or better | lane +9.9 ps, top +10.9 ps | K7 |
+| Flat timing of the whole block, both modes, SS and FF | 0 or better | setup +61.1 ps, hold +1.7 ps | K7 |
+| Power of the workload at TT (1.1: 22.8790 and 151.782 mW) | below 1.1's | lane 22.87899 mW; top 151.821 mW with the lanes, over | K7 |
+| Leakage at TT (1.1: 0.78163 and 1.3042 mW) | below 1.1's | lane 0.78144 mW, top 1.3031 mW | K7 |
+| Static IR drop, lane and top | 1.0% and 2.0% | lane 0.88%, top 1.18% | K7 |
+| Scan chains, one domain each | at most 300 flops | lane 243, top 268; scan shift of all 168 chains passes | K7 |
+| Scan hop wire (1.1: 15.1 and 41.7 mm) | | lane 20.8 mm, top 34.9 mm | K7 |
+| SLVT share of cells | at most 32% | 0% | K7 |
+| Stage margins | within 30 ps | lane +3.1 ps, top -6.3 ps | V8 |
+| Parasitic correlation, nets over 20 um | mean within 5%, 95% within 15% | mean -1.4% and -0.2%; 50.6% and 57.3% within 15%, short | K7 |
+| Top abstract | equal to release 1.1's | equal (`make handoff-1.3`, 18 read-backs pass) | V8 |
+| Equivalence of the final netlists with the RTL (eqcheck) | exit 0 | lane and top, exit 0 | V8 |
+| Sign-off at both levels | SIGNOFF PASS | lane SIGNOFF PASS (29 checks); top 28 checks pass, the power goal open and its record renewed after V8 | V8 |
+| Sign-off of the lane with the release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS (29 checks, release=true) | K7's build |
+
+The sign-off command's equivalence check passes at every level, but its
+rtl check rests 29 of the lane's 24,125 compare points
+(`u_decode.u_requant.d_product_high[*]`) and 26 of the top's 34,282
+(`u_control.product_high[*]`) on 20,000 random cycles, in every release.
+Those cones are proved in full by eqcheck, with the registers free and every
+output and macro pin compared: the lane's placed netlist in CI (releases
+1.0, 1.1 and 1.3) and its final netlist for the grade and the recovery
+(`equivalence-lane-final`), release 1.1's final top
+(`make eco-equivalence`, 24 s), and the final tops of the grade and the
+recovery (`equivalence-fitzroy-final`). Release 1.0's own top was not
+proved by eqcheck, so its 26 points rest on the random cycles alone.
+
 ## Building and testing
 
 The test command, which CI runs from a clean checkout, is
@@ -204,7 +285,12 @@ RTL, and the early sign-off runs of both levels. For the 900 MHz grade it
 runs the lock and design checks of both levels, the grade's lane through
 global placement with the floorplan and scan checks (the SLVT share
 included), the equivalence proof of that placed lane, and the early
-sign-off runs of both grade levels (`make ci-900`).
+sign-off runs of both grade levels (`make ci-900`). For the hold-repair
+recovery it runs the lock and design checks of both levels, the
+recovery's lane through the clock tree and the new chains with the
+floorplan and scan checks on that database, the equivalence proof of its
+placed lane, and the early sign-off runs of both levels (`make
+ci-recovery`).
 
 `make signoff` builds both levels from the checkout to GDS, with the ECO
 stage on each routed database before fill, runs the sign-off
@@ -219,12 +305,20 @@ sign-off command on it with signoff/fitzroy_config_lock.toml, and the own
 checks that apply to it (`make eco-own-checks`), and last the 900 MHz
 grade: both levels built in build/grade_900 (`make final-lane-900
 final-fitzroy-900`), signed off with signoff/lane_900.toml and
-signoff/fitzroy_900.toml, and its own checks (`make own-checks-900`). It
-names every step that failed. `make fit-rc` refits the wire values of flow/tech/layer_rc.tcl after a
+signoff/fitzroy_900.toml, and its own checks (`make own-checks-900`), and
+then the hold-repair recovery: both levels built in build/recovery (`make
+final-lane-recovery final-fitzroy-recovery`), signed off with
+signoff/lane_recovery.toml and signoff/fitzroy_recovery.toml, and its own
+checks (`make own-checks-recovery`: the hold-buffer counts against their
+goals, scan shift, the four-state reset check, the floorplan and scan
+checks, flat timing, stage margins, correlation and the proofs of both
+final netlists). It names every step that failed. `make fit-rc` refits the wire values of flow/tech/layer_rc.tcl after a
 layout change. Other targets are `make model` (regenerates tests/cases),
 `make synth-lane`, `make place-fitzroy`, `make final-lane`,
 `make final-fitzroy`, `make handoff` (the hand-off views of every release,
-each read back; `make handoff-1.2` for the grade alone), `make eco-views`,
+each read back; `make handoff-1.2` and `make handoff-1.3` for the grade
+and the recovery alone), `make hold-buffers-released`, `make
+recovery-estimate`, `make pictures-recovery`, `make eco-views`,
 `make eco-picture`, `make fit-rc-900`, `make pictures-900`
 and `make pictures`. Results go to build/, which may be a
 link to a cache folder.
@@ -246,8 +340,8 @@ make and Python 3.
 | tests/ | generated test cases and the project's own test runs |
 | tb/ | the self-checking top-level testbench and unit benches |
 | constraints/ | SDC of both levels in function and shift mode, and the 900 MHz grade's function mode |
-| flow/ | the layout scripts of each level (floorplan, power grid, placement, clock tree, routing, ECO, finishing and views), with the technology set-up and fitted wire values in tech/, shared procedures in lib/, the own checks in checks/, the hand-off views in handoff/, and the 900 MHz grade's settings and make rules in grade_900/ |
+| flow/ | the layout scripts of each level (floorplan, power grid, placement, clock tree, routing, ECO, finishing and views), with the technology set-up and fitted wire values in tech/, shared procedures in lib/, the own checks in checks/, the hand-off views in handoff/, the 900 MHz grade's settings and make rules in grade_900/, and the hold-repair recovery's in recovery/ |
 | eco/ | the ECO of release 1.1: the RTL and bench patches, the cone comparison, the layout stage, its make rules and picture script |
 | tools/ | everything that names the tools, with their versions |
-| signoff/ | sign-off configurations (lane, top, the ECO of release 1.1, and both levels of the 900 MHz grade), the settings that the releases share, the bump list, the locked limits and the pending list |
+| signoff/ | sign-off configurations (lane, top, the ECO of release 1.1, and both levels of the 900 MHz grade and of the hold-repair recovery), the settings that the releases share, the bump list, the locked limits and the pending list |
 | runs/ | the table of runs, their records and the layout pictures |

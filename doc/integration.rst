@@ -171,7 +171,10 @@ for one lane (run V3).
 
 ``clk_core`` (1.25 ns) and ``clk_cfg`` (2.5 ns) must come from one source
 with their rising edges aligned, because paths between them are timed as
-synchronous. Both enter on the south edge. The clock insertion delay inside
+synchronous. Their rising edges must agree at the block's pins within the
+clock uncertainty, jitter included (10 ps for hold and 40 ps for setup),
+which is the only margin that sign-off gives the paths between the two
+clocks. Both enter on the south edge. The clock insertion delay inside
 the block is in the timing models, and the chip's tree must balance the
 block's clock pins to its own registers with it. The models of the layout
 of run V3 give the delays below, from the clock pin to the registers and

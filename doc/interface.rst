@@ -114,18 +114,20 @@ A job transcodes one scan. The sequence is:
 
 A pass-2 job without pass 1 is allowed when software has loaded the encode
 tables itself. It sends no DHT packet. ``START1`` clears the histograms of all
-lanes before the first chunk is taken. It also drops whatever part of the
-previous job's input a lane had taken but not decoded, such as the code
+lanes before the job's first symbol is counted. It also drops whatever part of
+the previous job's input a lane had taken but not decoded, such as the code
 byte of a final marker that arrived after the lane had finished its last
 interval, so every job starts with empty lane inputs.
 
 ``CONTROL.BUILD`` runs the table build of section 4 alone, on the histograms as
 they stand, and sends the DHT packet. It counts as pass 1 for ``BUSY1`` and
 ``DONE1``. Software uses it to build tables from statistics that it has
-loaded into the histograms.
+loaded into the histograms. It leaves the histograms and the ``LANE``
+counters as they stand.
 
 Only ``bits_in`` is ready in pass 1 and only ``coef_in`` in pass 2. Outside a
-pass every ready and valid of the four streams is 0.
+pass every ready and valid of the four streams is 0, except that
+``bits_in_tready`` falls two ``clk_core`` cycles after ``BUSY1``.
 
 2.2 Image format
 ----------------
@@ -230,7 +232,7 @@ The input is the entropy-coded data of one scan followed by the EOI marker.
 With a restart interval of R MCUs, interval k holds MCUs k R to (k + 1) R - 1
 (the last one fewer) and ends with marker RST(k mod 8), or with EOI when it is
 the last. With R = 0 the scan is one interval that ends with EOI. Interval k
-belongs to lane k mod 4.
+belongs to lane k mod 4. Fill bytes (0xFF) before a marker are skipped.
 
 The DMA engine sends each interval as a sequence of chunks. A chunk is an
 AXI4-Stream packet of at most 256 bytes that carries bytes of one interval
@@ -239,14 +241,15 @@ stream order, and ``bits_in_tlast`` on its last beat. ``bits_in_tkeep`` is all
 ones except on the last beat, where it has 1 to 16 ones from bit 0 upward. The
 interval's last chunk ends with its marker. Chunks of the four lanes' current
 intervals may be interleaved in any order, but each lane's chunks come in
-stream order.
+stream order. Beats of chunks for different lanes may be interleaved.
 
 ``bits_in_space[j]`` is 1 when lane j's input FIFO can take a whole 256-byte
-chunk. The DMA engine must start a chunk for lane j only while
-``bits_in_space[j]`` is 1. A chunk so started is then taken at a rate of one
-beat per four cycles at least, and a slow lane never holds back another
-lane's chunk. A chunk started while the bit is 0 is still taken, but
-``bits_in_tready`` may then stay low until lane j has drained.
+chunk. It may be 0 while the FIFO has room, and the DMA engine then waits. The
+DMA engine must start a chunk for lane j only while ``bits_in_space[j]`` is 1.
+A chunk so started is then taken at a rate of one beat per four cycles at
+least, and a slow lane never holds back another lane's chunk. A chunk started
+while the bit is 0 is still taken, but ``bits_in_tready`` may then stay low
+until lane j has drained.
 
 A chunk that ends with a marker other than the one that its lane expects, or
 arrives for a lane that has no interval left, sets ``STATUS.ERR_ORDER``
@@ -274,11 +277,12 @@ at bits 16 (8 (r mod 2) + c) + 15 to 16 (8 (r mod 2) + c). Coefficient index
 i in the bitmap is 8 r + c of the output block. ``tlast`` is 1 on beat 4 of
 every block.
 
-On ``coef_out`` the blocks come in groups. Within a group the blocks leave in
-output MCU order (for each input MCU in decode order, its blocks in the order
-of the output MCU, section 2.2). The order of groups is free, so every block
-must be placed by its header. The position fields are the only ordering
-information.
+On ``coef_out`` the blocks come in groups. A group holds the blocks of
+consecutive whole input MCUs of one input interval, at most 32. Within a group
+the blocks leave in output MCU order (for each input MCU in decode order, its
+blocks in the order of the output MCU, section 2.2). The order of groups is
+free, so every block must be placed by its header. The position fields are the
+only ordering information.
 
 On ``coef_in`` the blocks must come in output order: output MCUs in raster
 order over the output MCU grid, and within an MCU the order of section 2.2 for
@@ -364,7 +368,9 @@ and the reference model follows it.
 A symbol that is not in HUFFVAL gets length 0 in the encode table. The table
 build takes at most 16,000 cycles from the last pass-1 block written by any
 lane to the last encode-table write, with the DHT packet ready to send
-(register ``BUILD_CYCLES``).
+(register ``BUILD_CYCLES``), with ``coef_out_tready`` at 1. While ``coef_out``
+is held back, the build waits for the last blocks to leave, and
+``BUILD_CYCLES`` counts that wait.
 
 5 Registers
 ===========
@@ -374,7 +380,9 @@ lane to the last encode-table write, with the DHT packet ready to send
 
 Registers are 32 bits wide at byte addresses on the AXI4-Lite port. Write
 strobes are ignored: every write writes the whole register. An address not in
-the map reads 0 and ignores writes, with response OKAY.
+the map reads 0 and ignores writes, with response OKAY. Address bits 1:0 are
+ignored. Bits that the map does not list read 0, ``CONTROL`` reads 0, and a
+write to a read-only register is ignored with OKAY.
 
 =======  ==============  ======  ==============================================
 Offset   Name            Access  Content
@@ -382,7 +390,7 @@ Offset   Name            Access  Content
 0x00     ID              RO      0x465A0101
 0x04     CONTROL         WO      0 START1, 1 START2, 2 ABORT, 3 BUILD
 0x08     STATUS          RO/W1C  see 5.2
-0x0C     IRQ_ENABLE      RW      one enable for each sticky STATUS bit
+0x0C     IRQ_ENABLE      RW      bit n enables sticky STATUS bit n
 0x10     IMAGE           RW      12:0 width in MCUs - 1, 28:16 height in MCUs - 1
 0x14     FORMAT          RW      2:0 layout (section 2.2), 6:4 TRANSFORM (2.3)
 0x18     RESTART         RW      15:0 input interval R in MCUs, 31:16 output interval R' in MCUs
@@ -456,8 +464,8 @@ Bit    Name          Kind    Set when
 12     ABORTED       sticky  a pass was ended by ABORT or by a reset of either domain
 =====  ============  ======  ===================================================
 
-``irq`` is 1 while any sticky bit is set together with its bit in
-``IRQ_ENABLE``.
+``irq`` is 1, one ``clk_cfg`` cycle later, while any sticky bit is set
+together with its bit in ``IRQ_ENABLE``.
 
 5.3 Table access
 ----------------
@@ -469,7 +477,8 @@ address-and-data scheme of the Elphel x393 compressor channel. A table word is
 word to every lane and advances the word index by one. A ``TABLE_DATA`` read
 fetches the word at the index from the lane in ``TABLE_ADDR[29:28]``, returns
 its low half, then its high half on the next read, and advances the index.
-Writing ``TABLE_ADDR`` restarts the half count.
+Writing ``TABLE_ADDR`` restarts the half count. ``TABLE_ADDR`` reads back the
+word index as ``TABLE_DATA`` accesses have advanced it.
 
 =====  ===============  =====  =============================================
 Table  Name             Words  Word content
@@ -528,6 +537,10 @@ Code    Error
 0x11    chunk for a lane with no interval left (order)
 ======  ====================================================================
 
+For code 0x11 the interval number is the one that the lane would take next.
+An order error does not stop the pass, and a chunk for a lane with no
+interval left is dropped.
+
 A lane that meets a decode error stops, and the pass does not end by itself.
 Software reads ``ERROR`` and writes ``ABORT``.
 
@@ -550,7 +563,8 @@ rst_core_n alone   The core logic and all four lanes return to idle and their
 rst_cfg_n alone    Every register returns to its reset value (0, except ID)
                    and the AXI4-Lite port becomes idle. A running pass is
                    aborted in the core, which returns to idle. Core tables
-                   keep their contents.
+                   keep their contents. If a pass was running,
+                   STATUS.ABORTED is set as the reset ends.
 ABORT              As a core reset of the datapath, without clearing the
                    decode limits. Sets STATUS.ABORTED if a pass was running.
 =================  ===========================================================

@@ -76,7 +76,9 @@ keeps up.
 ---------------
 
 Pass 2 is bounded by the dealer, which has one bank slot in every cycle
-and so writes one row a cycle, one block per 8 cycles. The coefficient input
+and so writes one row a cycle, one block per 8 cycles, and loses one
+rotation at the start of each output interval, so an interval of n blocks
+takes 8 n + 8 cycles. The coefficient input
 stream could bring a block every 5 cycles, so ``coef_in_tready`` is low for
 part of the time. A lane encodes one symbol per cycle while it has a block,
 about 17 cycles a block, so four lanes keep up with the dealer. The dealer writes in output order, so the lane

@@ -49,9 +49,10 @@ LANE_LIBS   := $(BUILD)/lane/views/lane_SS.lib $(BUILD)/lane/views/lane_FF.lib
 
 include flow/checks/checks.mk
 include flow/handoff/handoff.mk
-include eco/config_lock/eco.mk
+include eco/source.mk
 include flow/grade_900/grade.mk
 include flow/recovery/recovery.mk
+include flow/fixes/fixes.mk
 
 # --------------------------------------------------------------------------
 # Content stamps
@@ -368,16 +369,18 @@ early: $(BUILD)/lane/place/lane.odb $(BUILD)/fitzroy/place/fitzroy.odb
 # netlist is proved equal to the RTL, and the early sign-off run holds each
 # level's constraints: the lane on its placed DEF, the top on its netlist.
 # The top's run reads the lane's views, which come from the routed lane.
-# The bench of release 1.1's ECO runs on its patched copy of the RTL and
-# bench, and the 900 MHz grade and the hold-repair recovery are held to
-# their own limits, the recovery's lane through its new chains. The patched
-# copy and the lane's floorplan, whose pins both keep, are made first, and
-# then the three bench runs and the three layout runs go side by side.
-.PHONY: ci ci-bench-lane ci-bench-fitzroy ci-bench-config-lock ci-layout ci-early
+# The bench of release 1.4 runs on its patched copy of the RTL and bench,
+# and the 900 MHz grade, the hold-repair recovery and release 1.4 are held
+# to their own limits, the recovery's lane through its new chains. Release
+# 1.4's top reads the recovery's lane, so its checks follow the
+# recovery's. The patched copies and the lane's floorplan, whose pins all
+# keep, are made first, and then the three bench runs and the three layout
+# runs go side by side.
+.PHONY: ci ci-bench-lane ci-bench-fitzroy ci-layout ci-early ci-recovery-fixes
 
 ci:
-	$(MAKE) grade-source recovery-source $(BUILD)/lane/floorplan/lane.odb
-	$(MAKE) -j 6 ci-bench-lane ci-bench-fitzroy ci-bench-config-lock ci-layout ci-900-checks ci-recovery-checks
+	$(MAKE) grade-source recovery-source fixes-source $(BUILD)/lane/floorplan/lane.odb
+	$(MAKE) -j 6 ci-bench-lane ci-bench-fitzroy ci-bench-fixes ci-layout ci-900-checks ci-recovery-fixes
 
 ci-bench-lane:
 	signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants
@@ -385,9 +388,9 @@ ci-bench-lane:
 ci-bench-fitzroy:
 	signoff run signoff/fitzroy.toml --only lock,design,bench,coverage,mutants
 
-ci-bench-config-lock:
-	$(MAKE) eco-source
-	signoff run signoff/fitzroy_config_lock.toml --only lock,design,bench,coverage,mutants
+ci-recovery-fixes:
+	$(MAKE) --no-print-directory ci-recovery-checks
+	$(MAKE) --no-print-directory ci-fixes-checks
 
 ci-layout:
 	$(MAKE) model-check
@@ -406,10 +409,10 @@ ci-early: $(BUILD)/lane/place/lane.odb $(BUILD)/lane/views/lane_SS.lib $(BUILD)/
 # Every level from the checkout to GDS, then the sign-off command at each
 # level, one whole run at a time and the lane first, since the top's run
 # reads the lane's. The project's own checks follow on the final netlists
-# and databases. The ECO of release 1.1 is then built on the top's final
-# database and signed off with its own checks, and then the 900 MHz grade
-# and the hold-repair recovery at both levels with their own. Every step runs even when an earlier one
-# failed, and the target fails if any did, naming them.
+# and databases. Then the 900 MHz grade and the hold-repair recovery are
+# built and signed off at both levels with their own checks, and release
+# 1.4's top with its own. Every step runs even when an earlier one failed,
+# and the target fails if any did, naming them.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS   := ci-flow $(BUILD)/fitzroy/place/checks.pass xprop own-checks
 FINAL_NETLISTS := LANE_NETLIST=$(BUILD)/lane/final/lane.v FITZROY_NETLIST=$(BUILD)/fitzroy/final/fitzroy.v
@@ -423,16 +426,25 @@ signoff:
 	$(MAKE) scan-shift-lane $(FINAL_NETLISTS) || failed="$$failed scan-shift-lane"; \
 	$(MAKE) scan-shift-fitzroy $(FINAL_NETLISTS) || failed="$$failed scan-shift-fitzroy"; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
-	if $(MAKE) eco-final; then \
-	    signoff run signoff/fitzroy_config_lock.toml -j $(SIGNOFF_JOBS) || failed="$$failed fitzroy_config_lock"; \
-	    $(MAKE) eco-own-checks || failed="$$failed eco-own-checks"; \
-	else \
-	    failed="$$failed eco-final"; \
-	fi; \
 	$(MAKE) signoff-900 || failed="$$failed signoff-900"; \
 	$(MAKE) signoff-recovery || failed="$$failed signoff-recovery"; \
+	$(MAKE) signoff-fixes || failed="$$failed signoff-fixes"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
+
+# --------------------------------------------------------------------------
+# Hand-off of every release built here
+# --------------------------------------------------------------------------
+
+.PHONY: handoff
+handoff:
+	@failed=; \
+	$(MAKE) --no-print-directory handoff-1.0 || failed="$$failed handoff-1.0"; \
+	$(MAKE) --no-print-directory handoff-1.2 || failed="$$failed handoff-1.2"; \
+	$(MAKE) --no-print-directory handoff-1.3 || failed="$$failed handoff-1.3"; \
+	$(MAKE) --no-print-directory handoff-1.4 || failed="$$failed handoff-1.4"; \
+	if [ -n "$$failed" ]; then echo "handoff: FAIL:$$failed"; exit 1; fi; \
+	echo "handoff: PASS"
 
 # --------------------------------------------------------------------------
 # Pictures for the README and the run records

@@ -5,9 +5,8 @@
 # The grade builds release 1.1's function at 1.111 ns in a build folder of
 # its own. A make of its own runs there, with the grade's constraints,
 # technology variant and settings, and with the patched copy of the top's
-# RTL that the ECO of release 1.1 makes. The lane's RTL is not patched.
-# Both levels take their pins from the released floorplans, which release
-# 1.1's ECO keeps.
+# RTL of release 1.1 (eco/source.mk). The lane's RTL is not patched. Both
+# levels take their pins from release 1.0's floorplans.
 GRADE_BUILD := $(BUILD)/grade_900
 GRADE_MAKE   = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) GRADE=900 FITZROY_RTL="$(ECO_RTL)" RELEASED_BUILD=$(BUILD)
 GRADE_STAGES := synth-lane place-lane route-lane final-lane synth-fitzroy place-fitzroy route-fitzroy final-fitzroy
@@ -143,13 +142,13 @@ signoff-900: final-lane-900 final-fitzroy-900
 	if [ -n "$$failed" ]; then echo "signoff-900: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff-900: PASS"
 
-# The grade drops into the chip's floorplan in place of release 1.1, so the
-# top's abstract must equal 1.1's.
-handoff-1.2: grade-source eco-views
+# The grade drops into the chip's floorplan in place of release 1.1, whose
+# abstract is release 1.0's, so the top's abstract must equal 1.0's.
+handoff-1.2: grade-source handoff-views
 	$(GRADE_MAKE) handoff-grade
-	cmp $(GRADE_BUILD)/handoff/fitzroy/fitzroy.lef $(ECO)/handoff/fitzroy/fitzroy.lef || \
-	    { echo "$@: FAIL: the top's LEF differs from release 1.1's"; exit 1; }
-	@echo "$@: the top's LEF equals release 1.1's"
+	cmp $(GRADE_BUILD)/handoff/fitzroy/fitzroy.lef $(BUILD)/handoff/fitzroy/fitzroy.lef || \
+	    { echo "$@: FAIL: the top's LEF differs from release 1.0's"; exit 1; }
+	@echo "$@: the top's LEF equals release 1.0's"
 
 # --------------------------------------------------------------------------
 # Pictures for the run record

@@ -11,10 +11,8 @@ RECOVERY_BUILD := $(BUILD)/recovery
 RECOVERY_MAKE   = $(MAKE) --no-print-directory BUILD=$(RECOVERY_BUILD) VARIANT=recovery FITZROY_RTL="$(ECO_RTL)" RELEASED_BUILD=$(BUILD)
 RECOVERY_STAGES := synth-lane place-lane route-lane final-lane synth-fitzroy place-fitzroy route-fitzroy final-fitzroy
 
-# Hold buffers of release 1.1 (flow/checks/hold_buffers.tcl on its final
-# databases) and the recovery's goals, the plan's estimate where lower
-RELEASED_LANE_DB       := $(BUILD)/lane/final/lane.odb
-RELEASED_TOP_DB        := $(ECO)/fitzroy/final/fitzroy.odb
+# Goals of hold buffers: release 1.1's counts less the plan's estimate,
+# or the estimate where lower (doc/plan.rst, section 11)
 RECOVERY_LANE_GOAL     := 2759
 RECOVERY_TOP_GOAL      := 6278
 RECOVERY_BLOCK_GOAL    := 17314
@@ -93,14 +91,7 @@ ci-early-recovery:
 count_hold_buffers = LEVEL=$(1) ODB=$(2) REPORT=$(3) GOAL=$(4) \
 	$(call layout,flow/checks/hold_buffers.tcl,$(3:.rpt=.log))
 
-.PHONY: hold-buffers-released hold-buffers-recovery
-
-hold-buffers-released:
-	mkdir -p $(BUILD)/hold_buffers
-	$(call count_hold_buffers,lane,$(RELEASED_LANE_DB),$(BUILD)/hold_buffers/lane.rpt,)
-	$(call count_hold_buffers,fitzroy,$(RELEASED_TOP_DB),$(BUILD)/hold_buffers/fitzroy.rpt,)
-	python3 flow/checks/block_hold_buffers.py --lane $(BUILD)/hold_buffers/lane.rpt \
-	    --top $(BUILD)/hold_buffers/fitzroy.rpt --lanes 4
+.PHONY: hold-buffers-recovery
 
 hold-buffers-recovery:
 	@mkdir -p $(RECOVERY_BUILD)/hold_buffers
@@ -193,13 +184,13 @@ signoff-recovery: final-lane-recovery final-fitzroy-recovery
 	if [ -n "$$failed" ]; then echo "signoff-recovery: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff-recovery: PASS"
 
-# The recovery drops into the chip's floorplan in place of release 1.1, so
-# the top's abstract must equal 1.1's.
-handoff-1.3: recovery-source eco-views
+# The recovery drops into the chip's floorplan in place of release 1.1,
+# whose abstract is release 1.0's, so the top's abstract must equal 1.0's.
+handoff-1.3: recovery-source handoff-views
 	$(RECOVERY_MAKE) handoff-grade
-	cmp $(RECOVERY_BUILD)/handoff/fitzroy/fitzroy.lef $(ECO)/handoff/fitzroy/fitzroy.lef || \
-	    { echo "$@: FAIL: the top's LEF differs from release 1.1's"; exit 1; }
-	@echo "$@: the top's LEF equals release 1.1's"
+	cmp $(RECOVERY_BUILD)/handoff/fitzroy/fitzroy.lef $(BUILD)/handoff/fitzroy/fitzroy.lef || \
+	    { echo "$@: FAIL: the top's LEF differs from release 1.0's"; exit 1; }
+	@echo "$@: the top's LEF equals release 1.0's"
 
 # --------------------------------------------------------------------------
 # Pictures for the run record

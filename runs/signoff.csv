@@ -44,6 +44,21 @@ fitzroy_config_lock,setup_slack_ns,0.108329
 fitzroy_config_lock,synth_cells,42013
 fitzroy_config_lock,timed_endpoints,48033
 fitzroy_config_lock,wire_length_um,932259
+fitzroy_fixes,bench_pass1_block_cycles,52
+fitzroy_fixes,bench_table_build_cycles,3391
+fitzroy_fixes,cell_area_um2,8361.28
+fitzroy_fixes,core_area_um2,111602
+fitzroy_fixes,die_area_um2,111602
+fitzroy_fixes,excepted_endpoints,8
+fitzroy_fixes,exceptions,8
+fitzroy_fixes,hold_slack_ns,0.011193
+fitzroy_fixes,max_delays_ns,1.25
+fitzroy_fixes,period_ns,1.25
+fitzroy_fixes,power_mw,151.988
+fitzroy_fixes,setup_slack_ns,0.035013
+fitzroy_fixes,synth_cells,41974
+fitzroy_fixes,timed_endpoints,48048
+fitzroy_fixes,wire_length_um,931671
 fitzroy_recovery,bench_pass1_block_cycles,52
 fitzroy_recovery,bench_table_build_cycles,3391
 fitzroy_recovery,cell_area_um2,8077.25

@@ -237,8 +237,8 @@ final-lane`` builds the lane from synthesis through the ECO stage and fill to
 GDS and its timing views, and ``make final-fitzroy`` builds the top on the
 lane's views. ``make handoff`` collects and reads back the views of both
 levels, and ``make signoff`` runs the sign-off command at both levels and
-the project's own checks, and then builds and signs off the ECO of release
-1.1 (section 10). Each stage saves its database under
+the project's own checks, and then builds and signs off releases 1.2, 1.3
+and 1.4 (sections 11 to 13). Each stage saves its database under
 ``build/LEVEL/STAGE/`` and is redone only when its inputs' content changes.
 
 9 Known misses
@@ -287,13 +287,12 @@ refused write leaves the old value in place.
 10.2 Views
 ----------
 
-``make handoff`` builds the views of both releases. Those of release 1.1
-come from the ECO's final database and stand in
-``build/config_lock/handoff/fitzroy/``, with the same file names and the
-same read-back as in section 2.1 (``build/config_lock/handoff/readback.rpt``).
-The lane's views are those of release 1.0. ``make eco-views`` builds the
-1.1 views alone, and ``make eco-final`` the ECO's database and GDS under
-``build/config_lock/fitzroy/final/``.
+The views of release 1.1 come from the ECO's final database, with the same
+file names and the same read-back as in section 2.1, and the lane's views
+of release 1.0. The ECO is out of the build since release 1.4, so they are
+built at commit ``27f2a3c``, where ``make eco-views`` builds them in
+``build/config_lock/handoff/fitzroy/`` and ``make eco-handoff`` reads them
+back.
 
 11 Release 1.2, the 900 MHz grade
 =================================
@@ -354,7 +353,7 @@ that the grade gives each level of the 3% budget. The bump array and straps are 
 ``build/grade_900/handoff/``, with the file names of section 2 and the
 read-back of section 2.1 (``build/grade_900/handoff/readback.rpt``). The
 target ``handoff-1.2`` builds them alone and compares the top's abstract
-with release 1.1's, which it equals. The grade's timing models and
+with release 1.0's, which it equals, as 1.1's does. The grade's timing models and
 constraints replace 1.1's, and the lane's views are the grade's own. The
 grade's cells include SLVT (``*_ASAP7_75t_SL``), 2.2% of the lane's and
 3.4% of the top's, so the chip's flow must read the kit's SLVT libraries
@@ -397,7 +396,7 @@ traces and shifts.
 ``make handoff`` also builds the recovery's views in
 ``build/recovery/handoff/``, with the file names and read-back of section
 2. The target ``handoff-1.3`` builds them alone and compares the top's
-abstract with release 1.1's, which it equals. The timing models and the
+abstract with release 1.0's, which it equals, as 1.1's does. The timing models and the
 lanes' views are the recovery's own, and its cells are those of release
 1.1 (LVT and RVT). The insertion delays of the recovery's timing models
 are listed below, from the clock pin to the registers and macros at an
@@ -417,3 +416,46 @@ The figures come from the models that run V8 built. The earliest
 recovery hangs higher in the tree to keep their lead over the registers
 that write them. In V8's hand-off every read-back passed (18 checks), and
 the top's LEF equalled release 1.1's.
+
+13 Release 1.4
+==============
+
+Release 1.4 is release 1.3 with four faults of the top's register and input
+logic mended. Its clocks, modes, constraints, port budgets, outline, notch,
+pins, bumps and abstract are those of release 1.3, and so are its lanes, so
+it drops into the chip's floorplan in place of 1.3.
+
+13.1 Software
+-------------
+
+The changes that a driver sees are listed below (interface description,
+section 8, and release notes, section 8.1).
+
+======================================================  ================================  ================================
+Item                                                    Releases 1.1 to 1.3               Release 1.4
+======================================================  ================================  ================================
+``ID``                                                  0x465A0101                        0x465A0104
+``bits_in_space[j]`` in the cycle after a beat for j    may still read 1                  0
+a core reset as a pass ends                             DONE and ABORTED may both be set  exactly one of them
+first ``TABLE_DATA`` read after a short register reset  may return the cut read's word    the word that ``TABLE_ADDR`` selects
+a core reset of one ``clk_core`` cycle                  may go unseen, and may lock the   seen as ``CORE_RESET``, with
+                                                        AXI4-Lite port                    ``ABORTED`` if a pass ran
+======================================================  ================================  ================================
+
+The DMA engine may start a chunk on every cycle in which its lane's bit
+reads 1. A reset of ``rst_core_n`` for a single ``clk_core`` cycle is
+allowed.
+
+13.2 Scan and views
+-------------------
+
+The top's chains keep their ports, domains and lengths, but the order of
+the flops in them is that of release 1.4's own layout, so test patterns
+must be generated again from its final netlists (``build/fixes/handoff/``),
+whose chains ``make scan-shift-fixes`` traces and shifts. The lanes' chains
+and views are release 1.3's.
+
+``make handoff`` also builds release 1.4's views in ``build/fixes/handoff/``,
+with the file names and read-back of section 2. The target ``handoff-1.4``
+builds them alone and compares the top's abstract with release 1.0's,
+which 1.3's equals.

@@ -244,8 +244,8 @@ intervals may be interleaved in any order, but each lane's chunks come in
 stream order. Beats of chunks for different lanes may be interleaved.
 
 ``bits_in_space[j]`` is 1 when lane j's input FIFO can take a whole 256-byte
-chunk. It may be 0 while the FIFO has room, and the DMA engine then waits. The
-DMA engine must start a chunk for lane j only while ``bits_in_space[j]`` is 1.
+chunk. It may be 0 while the FIFO has room, and the DMA engine then waits. It
+is 0 in the cycle after a beat for lane j is taken. The DMA engine must start a chunk for lane j only while ``bits_in_space[j]`` is 1.
 A chunk so started is then taken at a rate of one beat per four cycles at
 least, and a slow lane never holds back another lane's chunk. A chunk started
 while the bit is 0 is still taken, but ``bits_in_tready`` may then stay low
@@ -387,7 +387,7 @@ write to a read-only register is ignored with OKAY.
 =======  ==============  ======  ==============================================
 Offset   Name            Access  Content
 =======  ==============  ======  ==============================================
-0x00     ID              RO      0x465A0101
+0x00     ID              RO      0x465A0104
 0x04     CONTROL         WO      0 START1, 1 START2, 2 ABORT, 3 BUILD
 0x08     STATUS          RO/W1C  see 5.2
 0x0C     IRQ_ENABLE      RW      bit n enables sticky STATUS bit n
@@ -463,6 +463,9 @@ Bit    Name          Kind    Set when
 10     ERR_CONFIG    sticky  START2 with an output interval out of range
 12     ABORTED       sticky  a pass was ended by ABORT or by a reset of either domain
 =====  ============  ======  ===================================================
+
+A pass that ends sets exactly one of its DONE bit and ``ABORTED``, also when
+a reset or ``ABORT`` meets its end.
 
 ``irq`` is 1, one ``clk_cfg`` cycle later, while any sticky bit is set
 together with its bit in ``IRQ_ENABLE``.
@@ -559,12 +562,14 @@ rst_core_n alone   The core logic and all four lanes return to idle and their
                    FIFOs empty. The decode limits clear. SRAM tables keep
                    their contents. If a pass was running, STATUS.ABORTED is
                    set and BUSY clears. STATUS.CORE_RESET is 1 while the core
-                   is in reset. Every stream ready and valid is 0.
+                   is in reset, for one clk_cfg cycle at least. Every stream
+                   ready and valid is 0.
 rst_cfg_n alone    Every register returns to its reset value (0, except ID)
                    and the AXI4-Lite port becomes idle. A running pass is
                    aborted in the core, which returns to idle. Core tables
                    keep their contents. If a pass was running,
-                   STATUS.ABORTED is set as the reset ends.
+                   STATUS.ABORTED is set as the reset ends. A table read
+                   in flight is dropped.
 ABORT              As a core reset of the datapath, without clearing the
                    decode limits. Sets STATUS.ABORTED if a pass was running.
 =================  ===========================================================
@@ -579,8 +584,8 @@ cycle after its reset ends. While ``clk_cfg`` logic is in reset, ``awready``,
 8 Revisions
 ===========
 
-The changes to the register behaviour are listed below. Streams, tables and
-resets are the same in both.
+The changes between revisions are listed below. Releases 1.2 and 1.3 have
+the behaviour of revision 1.1, and release 1.4 that of revision 1.4.
 
 ========  ====================================================================
 Revision  Change
@@ -590,4 +595,13 @@ Revision  Change
           corrupts that pass.
 1.1       ``ID`` reads 0x465A0101. Writes to the job registers while a pass
           runs are refused with SLVERR (section 5.1).
+1.4       ``ID`` reads 0x465A0104. ``bits_in_space[j]`` is 0 in the cycle
+          after a beat for lane j is taken, so no second chunk is started on
+          the bit that the first has used (section 3.1). A core reset that
+          meets the end of a pass no longer sets ``ABORTED`` beside its DONE
+          bit (section 5.2). A table read in flight at a register reset is
+          dropped, so the next ``TABLE_DATA`` read returns its own word. A
+          core reset of one ``clk_core`` cycle shows as ``CORE_RESET``, sets
+          ``ABORTED`` if a pass was running, and no longer leaves a waiting
+          ``TABLE_DATA`` read without an answer (section 7).
 ========  ====================================================================

@@ -197,7 +197,11 @@ sees a ready or a response fall between edges. Every flop uses synchronous
 reset, because ASAP7's scan flops have no asynchronous reset. In ``test_mode``
 the synchronizers are bypassed. What each reset alone does is given in the
 interface description, section 7. A reset of either domain ends a running
-pass, and the streams stay idle until software starts a new one.
+pass, and the streams stay idle until software starts a new one. From
+release 1.4 the core's reset reaches the registers held for one more
+``clk_core`` cycle, so that a reset of one cycle meets a ``clk_cfg`` edge,
+and the core state that serves the registers (a pending table read, the
+events) is cleared by the register reset as well.
 
 Full scan uses chains of at most 300 flops, each within one clock domain, so
 no lockup latch is needed. The lane has 32 chains and the top's own logic 40, two of them on ``clk_cfg``.

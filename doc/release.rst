@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. release.rst : releases 1.0 to 1.2 of fitzroy
+.. release.rst : releases 1.0 to 1.4 of fitzroy
 .. ==========================================================================
 
 ============================
@@ -293,7 +293,7 @@ PASS with 29 checks and the top SIGNOFF PASS with 30, each report
 ``make handoff`` builds the grade's views in ``build/grade_900/handoff/``
 with the files of section 3 and reads each back. The target
 ``handoff-1.2`` builds them alone and compares the top's LEF with release
-1.1's. On G5's build every read-back passed (18 checks), the top's LEF
+1.0's, which 1.1's equals. On G5's build every read-back passed (18 checks), the top's LEF
 equalled release 1.1's, and the lane's differed from 1.1's only by the SLVT
 implant layers among its obstructions.
 
@@ -392,7 +392,7 @@ is open.
 
 ``make handoff`` builds the recovery's views in ``build/recovery/handoff/``
 with the files of section 3 and reads each back, and ``handoff-1.3``
-compares the top's LEF with release 1.1's. In the clean clone of run V8
+compares the top's LEF with release 1.0's. In the clean clone of run V8
 ``make handoff`` built the views of all four releases: every read-back
 passed (18 at the recovery), and the tops' LEFs of releases 1.2 and 1.3
 equalled release 1.1's.
@@ -408,3 +408,89 @@ that switch (``fitzroy_recovery:goals:power_mw``); it was measured in one
 run. The lane's power lies 0.03 uW below release 1.1's, inside the noise of
 the figure. The design is **not signed off**, because the correlation own
 check fails.
+
+8 Release 1.4
+=============
+
+Release 1.4 is release 1.3 with four faults of the top's register and
+input logic mended (interface description, section 8). Its lanes, clocks,
+constraints, limits, technology set-up, outline, notch, pins, bumps and
+abstract are those of release 1.3, and its ``ID`` reads 0x465A0104. The top
+is built from release 1.1's patched copy of the RTL with ``eco/fixes``
+applied after it, in ``build/fixes``, by the recovery's flow, and its lanes
+are the recovery's. Releases 1.0, 1.2 and 1.3 are unchanged and ``make``
+still rebuilds them. Release 1.1's ECO on release 1.0's top is out of the
+build and runs at commit ``27f2a3c`` (``make eco-final``). The commits are
+listed below.
+
+=============  ============  ===========================================================
+Item           Commit        Content
+=============  ============  ===========================================================
+base           ``f30b29e``   release 1.3
+patches        ``583eaf1``   the RTL fixes and their bench runs
+build          ``057ed4a``   release 1.4's make rules and sign-off configuration
+release        ``d9b4459``   the tree that was built and judged by run V9
+=============  ============  ===========================================================
+
+8.1 What a driver sees
+----------------------
+
+The behaviour that differs from releases 1.1 to 1.3 is listed below.
+
+==========================================  ================================  ================================
+Event                                       Releases 1.1 to 1.3               Release 1.4
+==========================================  ================================  ================================
+``ID``                                      0x465A0101                        0x465A0104
+``bits_in_space[j]`` in the cycle after a   still 1, so a chunk started on    0
+beat for lane j is taken                    it may be taken late
+core reset as a pass ends                   DONE and ABORTED may both be set  exactly one of them
+first ``TABLE_DATA`` read after a short     may return the word of the read   returns the word that
+register reset during a read                that the reset cut off            ``TABLE_ADDR`` selects
+core reset of one ``clk_core`` cycle        may go unseen: no ``CORE_RESET``  ``CORE_RESET`` reads 1,
+                                            or ``ABORTED``, and a waiting     ``ABORTED`` is set if a pass ran,
+                                            ``TABLE_DATA`` read locks the     and a waiting read is answered
+                                            port until a register reset
+==========================================  ================================  ================================
+
+A driver that must serve every release reads ``ID``. With releases 1.1 to
+1.3 it ignores ``bits_in_space[j]`` in the cycle after a beat for lane j,
+treats DONE with ABORTED as DONE, holds ``rst_core_n`` low for two ``clk_core`` cycles at least, and
+issues no ``TABLE_DATA`` read across a register reset.
+
+8.2 Verdicts
+------------
+
+The top of layout F2 was signed off with ``signoff/fitzroy_fixes.toml``
+after the recovery's lane had passed a whole run on the same build, and the
+own checks of release 1.4 ran on it (runs/f1_top_fixes.rst). The verdicts
+are listed below.
+
+==================================  ========================================================
+Check                               Result
+==================================  ========================================================
+sign-off, recovery's lane           SIGNOFF PASS, 29 checks, the record included
+sign-off, release 1.4's top         SIGNOFF PASS, 29 checks, the levels check included
+bench on release 1.4's RTL          pass, 12 runs; each new run fails on release 1.1's RTL
+hold buffers, lane and block        pass, 2,335 and 17,202 against 2,759 and 17,314
+hold buffers, top                   fail, 7,862 against 6,278
+floorplan and scan checks           pass
+scan shift of every chain           pass
+four-state reset check              pass
+flat timing with the lanes          pass, setup +42.6 ps at SS, hold +10.5 ps at FF
+stage margin of the top             pass, gap +8.6 ps
+parasitic correlation               fail, 57.3% within 15%
+proof of the final top (eqcheck)    pass, exit 0
+==================================  ========================================================
+
+Run V9, ``make signoff`` from a clean checkout of ``d9b4459``, had not
+ended at this commit.
+
+8.3 Open items
+--------------
+
+The open items of release 1.3 stay open, but for its power goal, which
+release 1.4 does not carry. The parasitic correlation misses at release 1.4
+as well (``correlation_fixes``), and the top has 7,862 hold buffers against
+the recovery's goal of 6,278 (``hold_buffers_fixes``), while the whole block
+stays within its goal (runs/f1_top_fixes.rst, section 3). The design is
+**not signed off**, because the correlation own check fails.

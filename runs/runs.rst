@@ -15,8 +15,8 @@ views and 40 ps of setup uncertainty, before the clock tree (ideal clocks),
 so hold is not yet repaired, except in the rows of L1, L2, T1 to T4 and
 M2, which are after the clock tree with hold at FF. Rows G1 to G5 are the
 900 MHz grade at 1.111 ns, after the clock tree, with hold at FF, and rows
-K1 to K7 the hold-repair recovery at 1.25 ns, from the flow's final
-summaries. The DRC column of routed
+K1 to K7 the hold-repair recovery and F1 and F2 release 1.4's top at 1.25
+ns, from the flow's final summaries. The DRC column of routed
 rows counts the router's markers away from the notch's pins. Rows C1 to C3
 are synthesis trials, timed by the synthesis tool's estimate, with WNS in ps
 and TNS in ns, and their last column gives cells, not area.
@@ -26,7 +26,8 @@ not kept: T5 (pins 0.048 um from the notch, the commit before ``56f6ee4``),
 P2 (detailed routes held to the global routes' layers, on ``56f6ee4``) and
 T7 (the tree's global route with a CTS margin of 5 ps, before ``b85ceb7``;
 its layout equals T11's) and T9 (a CTS margin of -20 ps as the tree's repair
-aim, before ``66c7d0e``). The top of T8 kept a placement made with the
+aim, before ``66c7d0e``) and F1 (release 1.4's first RTL patch, before
+``583eaf1``). The top of T8 kept a placement made with the
 lane's earlier views, which its stamps did not list. The DRC column counts the router's markers, the notch's pins
 included from T5 on.
 
@@ -115,6 +116,8 @@ K6    (trial)     lane     final    0 ps   +94.6 ps     0      +7.8 ps   0      
 K6    (trial)     fitzroy  final    0 ps   +48.1 ps     0      +9.5 ps   0         0      317.0 x 352.1
 K7    33d3772     lane     final    0 ps   +94.6 ps     0      +7.8 ps   0         0      138.2 x 79.9
 K7    33d3772     fitzroy  final    0 ps   +61.1 ps     0      +10.8 ps  0         0      317.0 x 352.1
+F1    (trial)     fitzroy  final    0 ps   +90.4 ps     0      +10.8 ps  0         0      317.0 x 352.1
+F2    583eaf1     fitzroy  final    0 ps   +57.2 ps     0      +11.2 ps  0         0      317.0 x 352.1
 ====  ==========  =======  =======  =====  ===========  =====  ========  ========  =====  ==============
 
 The sign-off command's runs are listed below. ``runs/signoff.csv`` is
@@ -172,6 +175,9 @@ K7    33d3772     top rec   all, with --record           FAIL: levels alone, the
 V8    988c373     all       make signoff, clean clone    PASS at six of seven; recovery top OPEN goal (power) and FAIL record; own checks fail on correlation and the recovery top's margin
 V8    f30b29e     top rec   power, levels, record        on V8's build: record and levels PASS (151.82 mW with the lanes), power goal open
 K7    f30b29e     lane rec  all, --release, K7 build     SIGNOFF PASS (29 checks), report release=true
+F1    ff41572     lane rec  all, K7 built again        SIGNOFF PASS (29 checks), record included
+F1    (trial)     top 1.4   logic, timing, layout        PARTIAL: 17 pass, setup +102.5 ps, hold +10.9 ps
+F2    057ed4a     top 1.4   all, with --record           SIGNOFF PASS (29 checks), setup +35.0 ps, hold +11.2 ps
 ====  ==========  ========  ===========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check
@@ -214,3 +220,5 @@ It gave 53.8% (lane) and 50.3% (top) of nets within 15%, against 49.4% and
   and its release runs.
 * ``k1_hold_recovery.rst``: K1 to K7 and V8, the hold-repair recovery of
   release 1.1 (release 1.3), and its release runs.
+* ``f1_top_fixes.rst``: F1, F2 and V9, release 1.4, the top's four faults
+  mended and laid out again.

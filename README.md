@@ -6,9 +6,25 @@ to pixels, and re-encodes it with Huffman tables built from the scan's own
 statistics. It is built for ASAP7 at 800 MHz as four hardened lane partitions
 and a top level with 34 SRAM macros in an L-shaped outline.
 
-![Routed top level](runs/images/fitzroy_final.png)
+![Routed top level of release 1.4](runs/images/fixes_fitzroy_final.png)
 
-The design is **not signed off**. Release 1.3 is commit `f30b29e`, the
+The design is **not signed off**. Release 1.4 is commit `d9b4459`, release
+1.3 with four faults of the top's register and input logic mended: the
+input space flag in the cycle after a beat, DONE and ABORTED together when
+a core reset meets the end of a pass, the word of a table read that a
+register reset cut off, and a core reset of one clk_core cycle that the
+registers did not see (doc/release.rst, section 8; runs/f1_top_fixes.rst).
+`ID` reads 0x465A0104. Only the top was laid out again, with the
+recovery's flow, outline, pins and lanes. Its sign-off run on layout F2
+gave SIGNOFF PASS (29 checks, setup +35.0 ps, hold +11.2 ps). `make signoff` from a clean checkout
+(run V9) had not ended at this commit.
+The top has 7,862 hold buffers against release 1.3's 5,999 and the
+recovery's goal of 6,278, a listed miss, while the whole block stays within
+its goal (17,202 against 17,314). Release 1.1's ECO on release 1.0's top is
+out of the build since release 1.4 and runs at commit `27f2a3c`. Release
+1.4's figures are in the first table below.
+
+Release 1.3 is commit `f30b29e`, the
 hold-repair recovery of release 1.1: the same function, ID, clocks,
 constraints, outline, pins, bumps and abstract at 800 MHz, with the scan
 chains stitched again after the clock tree from each flop's clock leaf
@@ -23,7 +39,7 @@ a check script and documents, so release 1.3's layouts are V8's.
 The own checks pass but for the parasitic correlation, and the stage
 margin check of the recovery's top, which read the wrong margin and was
 mended in `b10018b` (runs/k1_hold_recovery.rst). The recovery's figures
-are in the fourth table below.
+are in the fifth table below.
 
 Release 1.2 is commit `1f51a1a`, the
 900 MHz grade of release 1.1: the same function, ID, outline, pins, bumps
@@ -32,7 +48,7 @@ and abstract, with clk_core at 1.111 ns and SLVT cells admitted
 (run V7, 111 minutes) gave SIGNOFF PASS at all five configurations: the
 lane, the top and the ECO of release 1.1, and the grade's lane and top.
 The own checks pass but for the parasitic correlation, which misses at
-both grades. The grade's figures are in the third table below.
+both grades. The grade's figures are in the fourth table below.
 
 Release 1.1 is commit `876ebd5`
 (doc/release.rst, section 5). It is release 1.0 with one functional ECO on
@@ -44,18 +60,46 @@ correlation, which misses its spread at both levels after four trials. The
 ECO's database, GDS and views that `make signoff` and `make handoff` build
 from that commit are the ones to hand on, as not signed off. The
 integration notes, with what changed for software, are in
-doc/integration.rst.
+doc/integration.rst. Since release 1.4 the ECO is out of the build, and
+`make eco-final` and `make eco-handoff` build it at commit `27f2a3c`.
 
 Release 1.0 is commit `e3f04e0`. `make signoff` from a clean checkout of it
 (run V3) gave SIGNOFF PASS at both levels, and the sign-off command's
 release runs on the same build (V4) passed at both levels. Its RTL, scripts
-and databases are unchanged in release 1.1, and `make` still rebuilds them.
+and databases are unchanged in the later releases, and `make` still
+rebuilds them.
 
 The RTL is frozen at commit `9e2ef1f`, the last change to rtl/. The outline
 that it gives at the starting utilization of 54% is a lane of 138.186 x
 79.92 um (die_area_um2 11,043.8) and a top bounding box of 316.980 x 352.08 um
 (die_area_um2 111,602.3, 87,285.1 um2 without the notch), as section 7.6 of
 doc/plan.rst states.
+
+Release 1.4 gave the figures below: the top from layout F2 and its
+sign-off run, the lanes from the recovery (K7, built again byte for byte
+in this session's build), and the own checks as noted
+(runs/f1_top_fixes.rst).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup slack at SS, extracted, 5% OCV, 40 ps uncertainty | 0 or better | lane +99.9 ps, top +35.0 ps | K7; F2 |
+| Hold slack at FF, extracted | 0 or better | lane +9.9 ps, top +11.2 ps | K7; F2 |
+| Flat timing of the whole block, both modes, SS and FF | 0 or better | setup +42.6 ps, hold +10.5 ps | F2 |
+| Static IR drop on VDD and VSS, lane and top | 1.0% and 2.0% | lane 0.88%, top 1.18% | K7; F2 |
+| Sign-off DRC and LVS, router markers | no error | none, LVS pass, 0 markers | F2 |
+| Bench, 12 runs, four of them with the new tests | pass; each new test fails on release 1.1's RTL | pass; paced_chunks, pass_end, cfg_pulse and core_pulse fail on 1.1's | F2 |
+| Coverage of lines and branches | at least 90% | 99.9% and 99.7% | F2 |
+| Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | 28 and 19 | F2 |
+| pass1_block_cycles and table_build_cycles | at most 56 and 16,000 | 52 and 3,391 | F2 |
+| Hold buffers, top (1.3: 5,999) | goal 6,278 | 7,862, a listed miss | F2 |
+| Hold buffers, whole block (1.3: 15,339) | goal 17,314 | 17,202 | F2 |
+| Placed cells of the top (1.3: 62,633) | | 65,147 | F2 |
+| Power of the workload at TT, with the lanes (1.3: 151.821 mW) | | 151.988 mW, leakage 1.3032 mW | F2 |
+| Stage margin of the top | within 30 ps | +8.6 ps | F2 |
+| Parasitic correlation, nets over 20 um | mean within 5%, 95% within 15% | mean -0.9%; 57.3% within 15%, short | F2 |
+| Equivalence of the final top with the RTL (eqcheck) | exit 0 | exit 0 | F2 |
+| Sign-off | SIGNOFF PASS | lane_recovery PASS (29 checks), fitzroy_fixes PASS (29 checks) | F1; F2 |
+| The project's own checks | pass | all pass but the correlation and the top's hold buffers | F2 |
 
 The figures of the table below come from run V3 on commit `e3f04e0`, the
 lane and the top of release 1.0, which release 1.1 keeps; the runs are
@@ -101,7 +145,7 @@ from the size of the changed cones before the ECO was run.
 | Setup slack at SS, extracted | 0 or better | +108.3 ps | V5 |
 | Hold slack at FF, extracted | 0 or better | +12.9 ps | V5 |
 | Static IR drop, top | 2.0% | 1.18% | V5 |
-| Equivalence with the patched RTL synthesized anew | proved | the final netlist equal to the synthesized one; the synthesized one equal to the RTL but for 26 compare points on random cycles, which `make eco-equivalence` proves (see below the fourth table) | V5; V8 |
+| Equivalence with the patched RTL synthesized anew | proved | the final netlist equal to the synthesized one; the synthesized one equal to the RTL but for 26 compare points on random cycles, which `make eco-equivalence` proves at commit `27f2a3c` (see below the fifth table) | V5; V8 |
 | Bench, 12 runs with lock_passes, lock_edge, lock_reset | pass | pass | V5 |
 | Coverage of lines and branches | at least 90% | 99.9% and 99.7% | V5 |
 | Mutants caught, 30 drawn and 20 in control logic | 85% and 70% | 28 and 19 | V5 |
@@ -153,7 +197,10 @@ release 1.1 counted by class, the chains stitched again by clock leaf, the
 SRAM and output register leads, 15,339 hold buffers in the block against
 30,105, every hold-buffer goal met, both levels built and signed off from a
 clean checkout, the proofs of the final netlists, and its views read back
-with the top's abstract equal to 1.1's.
+with the top's abstract equal to 1.1's; and release 1.4: the four faults
+mended at their causes, a bench run for each that fails on release 1.1's
+RTL and passes on 1.4's, the top laid out again and signed off through its
+own configuration.
 
 Open, each with its figure in signoff/pending and its record in runs/:
 
@@ -178,6 +225,17 @@ Open, each with its figure in signoff/pending and its record in runs/:
   recovery as well (50.6% and 57.3% within 15%); flat hold at FF keeps
   1.7 ps; the classes of hold buffers on port registers were left as they
   are (runs/k1_hold_recovery.rst, section 8);
+* in release 1.4, the correlation misses at the top as well
+  (`correlation_fixes`); the top holds 7,862 hold buffers against the
+  recovery's goal of 6,278 (`hold_buffers_fixes`), because the mean clock
+  arrival of its port registers at FF came out 14.5 ps earlier than
+  release 1.3's and the parser's input registers lie 19 ps behind it; the
+  top's workload power is 151.988 mW with the lanes, 0.17 mW over release
+  1.3's; a core reset that overlaps the end of a register reset during a
+  pass leaves neither DONE nor ABORTED set, which no run covers; the bench's
+  twelve runs took 28.7 s with the sign-off command's build settings on a
+  loaded machine, but 46.2 s with a Verilator build at its default
+  optimization, against the plan's 40 s (runs/f1_top_fixes.rst);
 * in release 1.1, the correlation stays listed with release 1.0's figures,
   since the ECO routes only its own nets, and the stage margins are those
   of release 1.0, since the ECO builds no clock tree. The
@@ -266,8 +324,9 @@ Those cones are proved in full by eqcheck, with the registers free and every
 output and macro pin compared: the lane's placed netlist in CI (releases
 1.0, 1.1 and 1.3) and its final netlist for the grade and the recovery
 (`equivalence-lane-final`), release 1.1's final top
-(`make eco-equivalence`, 24 s), and the final tops of the grade and the
-recovery (`equivalence-fitzroy-final`). Release 1.0's own top was not
+(`make eco-equivalence` at commit `27f2a3c`, 24 s), and the final tops of
+the grade, the recovery and release 1.4 (`equivalence-fitzroy-final`,
+`make equivalence-fixes`). Release 1.0's own top was not
 proved by eqcheck, so its 26 points rest on the random cycles alone.
 
 ## Building and testing
@@ -278,7 +337,7 @@ The test command, which CI runs from a clean checkout, is
 
 It runs the model's self-test, the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels and on the patched copy of
-release 1.1's ECO, the lane through synthesis,
+release 1.4 (`make ci-bench-fixes`), the lane through synthesis,
 floorplan, power grid and global placement with the project's floorplan and
 scan checks, the equivalence proof of the lane's placed netlist against the
 RTL, and the early sign-off runs of both levels. For the 900 MHz grade it
@@ -290,7 +349,8 @@ recovery it runs the lock and design checks of both levels, the
 recovery's lane through the clock tree and the new chains with the
 floorplan and scan checks on that database, the equivalence proof of its
 placed lane, and the early sign-off runs of both levels (`make
-ci-recovery`).
+ci-recovery`). For release 1.4 it then runs the early sign-off run of the
+top on its netlist with the recovery's lane (`make ci-fixes-checks`).
 
 `make signoff` builds both levels from the checkout to GDS, with the ECO
 stage on each routed database before fill, runs the sign-off
@@ -299,10 +359,7 @@ checks: the scan shift simulation of every chain on the final netlists, the
 four-state reset check, the floorplan and scan checks of both levels, flat
 timing of the whole block (`make flat-timing`), the parasitic correlation
 (`make correlation-lane`, `make correlation-fitzroy`) and the stage margins
-(`make margins-lane`, `make margins-fitzroy`). It then builds the ECO of
-release 1.1 on the top's final database (`make eco-final`), runs the
-sign-off command on it with signoff/fitzroy_config_lock.toml, and the own
-checks that apply to it (`make eco-own-checks`), and last the 900 MHz
+(`make margins-lane`, `make margins-fitzroy`). It then builds the 900 MHz
 grade: both levels built in build/grade_900 (`make final-lane-900
 final-fitzroy-900`), signed off with signoff/lane_900.toml and
 signoff/fitzroy_900.toml, and its own checks (`make own-checks-900`), and
@@ -312,15 +369,18 @@ signoff/lane_recovery.toml and signoff/fitzroy_recovery.toml, and its own
 checks (`make own-checks-recovery`: the hold-buffer counts against their
 goals, scan shift, the four-state reset check, the floorplan and scan
 checks, flat timing, stage margins, correlation and the proofs of both
-final netlists). It names every step that failed. `make fit-rc` refits the wire values of flow/tech/layer_rc.tcl after a
+final netlists), and last release 1.4: its top built in build/fixes
+(`make final-fitzroy-fixes`) on the recovery's lane, signed off with
+signoff/fitzroy_fixes.toml, and its own checks (`make own-checks-fixes`,
+the same checks at the top and for the whole block). It names every step
+that failed. `make fit-rc` refits the wire values of flow/tech/layer_rc.tcl after a
 layout change. Other targets are `make model` (regenerates tests/cases),
 `make synth-lane`, `make place-fitzroy`, `make final-lane`,
 `make final-fitzroy`, `make handoff` (the hand-off views of every release,
-each read back; `make handoff-1.2` and `make handoff-1.3` for the grade
-and the recovery alone), `make hold-buffers-released`, `make
-recovery-estimate`, `make pictures-recovery`, `make eco-views`,
-`make eco-picture`, `make fit-rc-900`, `make pictures-900`
-and `make pictures`. Results go to build/, which may be a
+each read back; `make handoff-1.2`, `make handoff-1.3` and `make
+handoff-1.4` for the later releases alone), `make recovery-estimate`,
+`make pictures-recovery`, `make pictures-fixes`, `make fit-rc-900`,
+`make pictures-900` and `make pictures`. Results go to build/, which may be a
 link to a cache folder.
 
 The project needs the sign-off command `signoff`, which is its sign-off: only
@@ -340,8 +400,8 @@ make and Python 3.
 | tests/ | generated test cases and the project's own test runs |
 | tb/ | the self-checking top-level testbench and unit benches |
 | constraints/ | SDC of both levels in function and shift mode, and the 900 MHz grade's function mode |
-| flow/ | the layout scripts of each level (floorplan, power grid, placement, clock tree, routing, ECO, finishing and views), with the technology set-up and fitted wire values in tech/, shared procedures in lib/, the own checks in checks/, the hand-off views in handoff/, the 900 MHz grade's settings and make rules in grade_900/, and the hold-repair recovery's in recovery/ |
-| eco/ | the ECO of release 1.1: the RTL and bench patches, the cone comparison, the layout stage, its make rules and picture script |
+| flow/ | the layout scripts of each level (floorplan, power grid, placement, clock tree, routing, ECO, finishing and views), with the technology set-up and fitted wire values in tech/, shared procedures in lib/, the own checks in checks/, the hand-off views in handoff/, the 900 MHz grade's settings and make rules in grade_900/, the hold-repair recovery's in recovery/, and release 1.4's make rules in fixes/ |
+| eco/ | the RTL and bench patches of releases 1.1 (config_lock/) and 1.4 (fixes/) and the make rules of their patched copies (source.mk); release 1.1's cone comparison, ECO stage, make rules and picture script, which run at commit `27f2a3c` |
 | tools/ | everything that names the tools, with their versions |
-| signoff/ | sign-off configurations (lane, top, the ECO of release 1.1, and both levels of the 900 MHz grade and of the hold-repair recovery), the settings that the releases share, the bump list, the locked limits and the pending list |
+| signoff/ | sign-off configurations (lane, top, the ECO of release 1.1, both levels of the 900 MHz grade and of the hold-repair recovery, and release 1.4's top), the settings that the releases share, the bump list, the locked limits and the pending list |
 | runs/ | the table of runs, their records and the layout pictures |

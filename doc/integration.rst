@@ -458,4 +458,20 @@ and views are release 1.3's.
 ``make handoff`` also builds release 1.4's views in ``build/fixes/handoff/``,
 with the file names and read-back of section 2. The target ``handoff-1.4``
 builds them alone and compares the top's abstract with release 1.0's,
-which 1.3's equals.
+which 1.3's equals. The timing models are release 1.4's own, and their
+insertion delays are listed below, from the clock pin to the registers and
+macros at an input transition of 20 ps.
+
+==========  ======  ==============  ==============
+Clock       Corner  Earliest (ps)   Latest (ps)
+==========  ======  ==============  ==============
+clk_core    SS      190.0           415.5
+clk_core    FF      124.7           261.1
+clk_cfg     SS      367.7           378.9
+clk_cfg     FF      218.3           227.2
+==========  ======  ==============  ==============
+
+The figures come from the models of layout F2. On F2's build the views of
+release 1.4 were collected and read back (18 checks passed), and the top's
+LEF equalled release 1.3's, built on the same machine from K7's layout.
+``handoff-1.4`` itself, which needs release 1.0's views, was not run there.

@@ -482,8 +482,22 @@ parasitic correlation               fail, 57.3% within 15%
 proof of the final top (eqcheck)    pass, exit 0
 ==================================  ========================================================
 
-Run V9, ``make signoff`` from a clean checkout of ``d9b4459``, had not
-ended at this commit.
+Run V9 is ``make signoff`` in a clean clone of ``167c53c`` with an empty
+home folder, placed where the locked limits are found, moved to
+``d9b4459`` before its release 1.4 steps. It built release 1.0's lane and
+top byte for byte as released and signed off the lane (SIGNOFF PASS, 29
+checks), and was stopped during the top's run, since a run through every
+release would not have ended within the session. In the same clone ``make
+final-fitzroy-fixes`` built the recovery's lane and release 1.4's top byte
+for byte as K7 and F2, and the recovery's lane gave SIGNOFF PASS (29
+checks). ``make signoff-fixes`` was started while the lane's run was still
+going, so its run of the top found no finished run of the lane: 28 checks
+passed, and levels and record failed, the latter on the power without the
+lanes (60.472 mW). Once the lane's run had ended, power, levels and record
+were run again on the same build, in a folder of their own, and passed
+(151.988 mW with the lanes). The own checks of release 1.4 passed but for
+the correlation and the top's hold buffers. Releases 1.2 and 1.3 were not
+signed off again in V9.
 
 8.3 Open items
 --------------

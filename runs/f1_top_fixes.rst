@@ -195,3 +195,37 @@ nets within 15% (correlation, top)         57.3%               57.3%
 * The bench's twelve runs took 28.7 s with the sign-off command's build
   settings on a loaded machine, and 46.2 s with a Verilator build at its
   default optimization, against the plan's 40 s.
+
+7 Clean checkout
+================
+
+Run V9 started ``make signoff`` in a clean clone of ``167c53c`` with an
+empty home folder, moved to ``d9b4459`` before its release 1.4 steps.
+Release 1.0's lane and top came out byte for byte as released (DEFs
+``b7c5a00a`` and ``a1f7570e``) and the lane passed (SIGNOFF PASS, 29
+checks). The run was stopped during the top's sign-off, because a run
+through every release would not have ended within the session. In the
+same clone ``make final-fitzroy-fixes`` built the recovery's lane and
+release 1.4's top with DEFs equal to K7's and F2's (``2eb6d12b``,
+``b5453732``), and the recovery's lane passed (SIGNOFF PASS, 29 checks, the
+record included). ``make signoff-fixes`` was started beside the lane's run,
+and its run of the top failed two checks::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lane: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       16 of 17 items passed, 0 s
+            fail power_mw: 60.472, recorded as 151.99 (within 3.04)
+    SIGNOFF FAIL fitzroy_fixes (not signed off): 28 passed; failed: levels, record
+
+The lane's run had not ended when the top's began, so the top found no
+finished run of the lane and counted its power without the lanes. Once the
+lane's run had ended, the three checks ran again on the same build in a
+folder of their own::
+
+    PASS  power        4 of 4 items passed, 562 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       2 of 2 items passed, 0 s
+
+The own checks of release 1.4 in V9 gave the figures of F2 and failed only
+on the correlation and the top's hold buffers. Releases 1.2 and 1.3 were
+not signed off again in V9.

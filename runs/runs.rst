@@ -175,9 +175,12 @@ K7    33d3772     top rec   all, with --record           FAIL: levels alone, the
 V8    988c373     all       make signoff, clean clone    PASS at six of seven; recovery top OPEN goal (power) and FAIL record; own checks fail on correlation and the recovery top's margin
 V8    f30b29e     top rec   power, levels, record        on V8's build: record and levels PASS (151.82 mW with the lanes), power goal open
 K7    f30b29e     lane rec  all, --release, K7 build     SIGNOFF PASS (29 checks), report release=true
-F1    ff41572     lane rec  all, K7 built again        SIGNOFF PASS (29 checks), record included
+F1    ff41572     lane rec  all, K7 built again          SIGNOFF PASS (29 checks), record included
 F1    (trial)     top 1.4   logic, timing, layout        PARTIAL: 17 pass, setup +102.5 ps, hold +10.9 ps
 F2    057ed4a     top 1.4   all, with --record           SIGNOFF PASS (29 checks), setup +35.0 ps, hold +11.2 ps
+V9    d9b4459     all       make signoff, clean clone    stopped after the 1.0 lane's PASS; lane rec and top 1.4 built byte for byte, lane rec PASS (29)
+V9    d9b4459     top 1.4   all, beside the lane's run   FAIL: levels and record alone (no finished lane run yet), 28 pass
+V9    d9b4459     top 1.4   power, levels, record        on V9's build after the lane's run: all three PASS, 151.988 mW
 ====  ==========  ========  ===========================  ============================================
 
 P1, the third trial on the parasitic correlation, ran the correlation check

@@ -9,15 +9,20 @@ and a top level with 34 SRAM macros in an L-shaped outline.
 ![Routed top level of release 1.4](runs/images/fixes_fitzroy_final.png)
 
 The design is **not signed off**. Release 1.4 is commit `d9b4459`, release
-1.3 with four faults of the top's register and input logic mended: the
-input space flag in the cycle after a beat, DONE and ABORTED together when
-a core reset meets the end of a pass, the word of a table read that a
-register reset cut off, and a core reset of one clk_core cycle that the
-registers did not see (doc/release.rst, section 8; runs/f1_top_fixes.rst).
-`ID` reads 0x465A0104. Only the top was laid out again, with the
-recovery's flow, outline, pins and lanes. Its sign-off run on layout F2
-gave SIGNOFF PASS (29 checks, setup +35.0 ps, hold +11.2 ps). `make signoff` from a clean checkout
-(run V9) had not ended at this commit.
+1.3 with four faults of the top's register and input logic mended: the input
+space flag in the cycle after a beat, DONE and ABORTED together when a core
+reset meets the end of a pass, the word of a table read that a register
+reset cut off, and a core reset of one clk_core cycle that the registers did
+not see (doc/release.rst, section 8; runs/f1_top_fixes.rst). `ID` reads
+0x465A0104. Only the top was laid out again, with the recovery's flow,
+outline, pins and lanes. Its sign-off run on layout F2 gave SIGNOFF PASS (29
+checks, setup +35.0 ps, hold +11.2 ps). In a clean checkout (run V9) the
+recovery's lane and release 1.4's top were built again byte for byte and the
+lane gave SIGNOFF PASS. At the top 28 checks passed and levels and record
+failed, because that run was started while the lane's was still going and so
+found no finished run of the lane; once the lane's run had ended, power,
+levels and record passed on the same build (151.988 mW with the lanes).
+`make signoff` through every release was not run to its end in this session.
 The top has 7,862 hold buffers against release 1.3's 5,999 and the
 recovery's goal of 6,278, a listed miss, while the whole block stays within
 its goal (17,202 against 17,314). Release 1.1's ECO on release 1.0's top is
@@ -250,6 +255,21 @@ the flow as it stands and the check must be run again after any change to
 repair or placement. The bench's twelve runs took 15.0 s (top) and 17.2 s
 (lane) together in V3, but 42 s in M4 beside other runs, against the
 plan's 40 s (runs/release_runs.rst).
+
+Run V9 is `make signoff` in a clean clone of commit `167c53c`, with an
+empty home folder, placed where the locked limits are found, moved to
+`d9b4459` (whose change is the record of fitzroy_fixes) before its release
+1.4 steps. It built release 1.0's lane and top, whose DEFs equal the
+released ones (`b7c5a00a`, `a1f7570e`), and the lane's run gave SIGNOFF
+PASS (29 checks). It was stopped during the top's run, because a run
+through every release would not have ended within the session. In the same
+clone `make final-fitzroy-fixes` built the recovery's lane and release
+1.4's top, whose DEFs equal K7's and F2's (`2eb6d12b`, `b5453732`),
+`signoff run signoff/lane_recovery.toml` gave SIGNOFF PASS (29 checks, the
+record included), and `make signoff-fixes` was started beside it. At the
+top 28 checks passed and levels and record failed, because that run was started while the lane's was still going and so found no finished run of the lane; once the lane's run had ended, power, levels and record passed on the same build (151.988 mW with the lanes). The own checks of release 1.4 passed but for the
+correlation and the top's hold buffers. CI passed on `d9b4459` in 18
+minutes beside other runs.
 
 Run V3 is `make signoff` in a clean clone of commit `e3f04e0`. It ended
 with `make signoff: FAIL: own-checks`, the correlation alone: the sign-off

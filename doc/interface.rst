@@ -465,7 +465,8 @@ Bit    Name          Kind    Set when
 =====  ============  ======  ===================================================
 
 A pass that ends sets exactly one of its DONE bit and ``ABORTED``, also when
-a reset or ``ABORT`` meets its end.
+a reset or ``ABORT`` meets its end, unless resets of both domains overlap
+(section 7).
 
 ``irq`` is 1, one ``clk_cfg`` cycle later, while any sticky bit is set
 together with its bit in ``IRQ_ENABLE``.
@@ -555,24 +556,31 @@ own clock, so the logic of a domain enters and leaves reset only on that
 clock's edges, two cycles after the port changes. Both clocks must run while a
 reset is asserted.
 
-=================  ===========================================================
-Event              Effect
-=================  ===========================================================
-rst_core_n alone   The core logic and all four lanes return to idle and their
-                   FIFOs empty. The decode limits clear. SRAM tables keep
-                   their contents. If a pass was running, STATUS.ABORTED is
-                   set and BUSY clears. STATUS.CORE_RESET is 1 while the core
-                   is in reset, for one clk_cfg cycle at least. Every stream
-                   ready and valid is 0.
-rst_cfg_n alone    Every register returns to its reset value (0, except ID)
-                   and the AXI4-Lite port becomes idle. A running pass is
-                   aborted in the core, which returns to idle. Core tables
-                   keep their contents. If a pass was running,
-                   STATUS.ABORTED is set as the reset ends. A table read
-                   in flight is dropped.
-ABORT              As a core reset of the datapath, without clearing the
-                   decode limits. Sets STATUS.ABORTED if a pass was running.
-=================  ===========================================================
+====================================  ============================================
+Event                                 Effect
+====================================  ============================================
+rst_core_n alone                      The core logic and all four lanes return to
+                                      idle and their FIFOs empty. The decode
+                                      limits clear. SRAM tables keep their
+                                      contents. If a pass was running,
+                                      STATUS.ABORTED is set and BUSY clears.
+                                      STATUS.CORE_RESET is 1 while the core is in
+                                      reset, for one clk_cfg cycle at least. Every
+                                      stream ready and valid is 0.
+rst_cfg_n alone                       Every register returns to its reset value
+                                      (0, except ID) and the AXI4-Lite port
+                                      becomes idle. A running pass is aborted in
+                                      the core, which returns to idle. Core tables
+                                      keep their contents. If a pass was running,
+                                      STATUS.ABORTED is set as the reset ends. A
+                                      table read in flight is dropped.
+rst_core_n and rst_cfg_n overlapping  Each acts as alone, but STATUS reads 0 once
+                                      both have ended, so a pass that they end
+                                      sets no ABORTED.
+ABORT                                 As a core reset of the datapath, without
+                                      clearing the decode limits. Sets
+                                      STATUS.ABORTED if a pass was running.
+====================================  ============================================
 
 After any of these, every stream stays idle until software writes
 ``START1`` or ``START2``. A stream transfer that is in flight when the logic

@@ -236,11 +236,10 @@ Open, each with its figure in signoff/pending and its record in runs/:
   arrival of its port registers at FF came out 14.5 ps earlier than
   release 1.3's and the parser's input registers lie 19 ps behind it; the
   top's workload power is 151.988 mW with the lanes, 0.17 mW over release
-  1.3's; a core reset that overlaps the end of a register reset during a
-  pass leaves neither DONE nor ABORTED set, which no run covers; the bench's
-  twelve runs took 28.7 s with the sign-off command's build settings on a
-  loaded machine, but 46.2 s with a Verilator build at its default
-  optimization, against the plan's 40 s (runs/f1_top_fixes.rst);
+  1.3's; the bench's twelve runs took 28.7 s with the sign-off command's
+  build settings on a loaded machine, but 46.2 s with a Verilator build at
+  its default optimization, against the plan's 40 s
+  (runs/f1_top_fixes.rst);
 * in release 1.1, the correlation stays listed with release 1.0's figures,
   since the ECO routes only its own nets, and the stage margins are those
   of release 1.0, since the ECO builds no clock tree. The

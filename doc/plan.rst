@@ -67,10 +67,13 @@ coefficient, taken as soon as the block is finished, and a block buffer is
 free again 8 cycles after its last write, once its 8 rows have gone to the
 crossbar. With one buffer the next block's first write comes about 6 cycles
 into its decode, so the lane stalls for at most 8 cycles a block, which is
-the 56-cycle limit. With two or three buffers it does not stall. The four
-lanes then produce a block every 12 to 14 cycles. The tile reader also has
-one bank slot a cycle, so it sends a block of 5 beats every 8 cycles, which
-keeps up.
+the 56-cycle limit. With two or three buffers the block buffers cause no
+stall. The four lanes then produce a block every 12 to 14 cycles. The tile
+reader also has one bank slot a cycle, so it sends a block of 5 beats every
+8 cycles, which keeps up. Placing a quarter takes 13 cycles, which only
+quarters of two blocks or more hide, so with one block a quarter (grey with
+R = 1) the reader sends a block every 14 cycles on average and holds each
+lane to 56 cycles a block.
 
 2.3 Pass-2 rate
 ---------------
